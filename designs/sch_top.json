@@ -54,7 +54,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sch_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "sch_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/sch_top/config.mk", "sdc": ["constraints/sch_top/func.sdc"]},
   "goal": {"figure": "bench_max_slot_latency", "claimed": null},

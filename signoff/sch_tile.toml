@@ -2,9 +2,40 @@ include = "signoff/sch_tile.limits.toml"
 design = "designs/sch_tile.json"
 
 [files]
-synth = "build/flow/sch_tile/results/asap7/sch_tile/base/1_synth.v"
+synth = "build/flow/sch_tile/results/asap7/sch_tile/base/1_2_yosys.v"
 odb = "build/flow/sch_tile/results/asap7/sch_tile/base/6_final.odb"
 gds = "build/flow/sch_tile/results/asap7/sch_tile/base/6_final.gds"
 
 [power]
 workload = "test=workload"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_tile/shift.sdc"]
+
+# Tile ports are registered on both sides, so the top's channel wiring gets the larger share.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"

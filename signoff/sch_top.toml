@@ -2,7 +2,7 @@ include = "signoff/sch_top.limits.toml"
 design = "designs/sch_top.json"
 
 [files]
-synth = "build/flow/sch_top/results/asap7/sch_top/base/1_synth.v"
+synth = "build/flow/sch_top/results/asap7/sch_top/base/1_2_yosys.v"
 odb = "build/flow/sch_top/results/asap7/sch_top/base/6_final.odb"
 gds = "build/flow/sch_top/results/asap7/sch_top/base/6_final.gds"
 
@@ -12,5 +12,45 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+[[macro]]
+name = "sch_tile"
+
 [power]
 workload = "test=sustained"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_top/shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the two-flop synchronizer u_reset_sync"

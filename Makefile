@@ -1,0 +1,99 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+CPUS ?= 0-5
+
+# FLOW
+# The platform resets DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/flow/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+
+.PHONY: all lint bench synth floorplan place top-netlist tile-abstract tile-report top-report early \
+	check-floorplan check-floorplan-tile check-floorplan-top ci signoff clean
+all: lint bench
+
+# LINT
+# The kit has no simulation model of the LVT clock gate, so lint gets a stub of it.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+TILE_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv))
+LINT_CELLS := $(BUILD)/lint/kit_cells.v
+
+$(LINT_CELLS):
+	mkdir -p $(dir $@)
+	printf 'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > $@
+
+lint: $(LINT_CELLS)
+	verilator --lint-only --top-module sch_tile $(TILE_RTL) $(LINT_CELLS)
+	verilator --lint-only -Wno-SPECIFYIGN --top-module sch_top $(TOP_RTL) $(LINT_CELLS) \
+		$(KIT_VERILOG)/fakeram_256x64.v $(KIT_VERILOG)/fakeram7_256x32.v
+
+# BENCHES
+bench:
+	signoff run signoff/sch_tile.toml --only lock,design,bench
+	signoff run signoff/sch_top.toml --only lock,design,bench
+
+# LEVELS
+# tile-synth, tile-floorplan, tile-place, tile-abstract, top-synth, top-floorplan, top-place
+tile-%:
+	$(call ORFS,sch_tile) $*
+top-%:
+	$(call ORFS,sch_top) $*
+
+# The top's netlist alone, which needs no views of the tile.
+top-netlist:
+	$(call ORFS,sch_top) $(call RESULTS,sch_top)/1_2_yosys.v
+
+synth: tile-synth top-synth
+floorplan: tile-floorplan top-floorplan
+place: tile-place top-place
+
+# The abstract of the placed tile: one session per corner, read with the constraints that
+# leave the clock port without a driving cell.
+ABSTRACT_SOURCE ?= 3_place
+tile-abstract:
+	for corner in WC TC BC; do \
+		$(call ORFS,sch_tile) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+			RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
+	done
+
+# Slack, area, cell counts and shares of a stage, by default the placed one.
+REPORT_STAGE ?= 3_place
+tile-report top-report: %-report:
+	$(call ORFS,$(if $(filter tile,$*),sch_tile,sch_top)) REPORT_STAGE=$(REPORT_STAGE) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) run
+
+# EARLY SIGN-OFF
+# The tile is judged on its placed database, the top on its netlist.
+early:
+	signoff run signoff/sch_tile.toml --early $(call RESULTS,sch_tile)/3_place.odb
+	signoff run signoff/sch_top.toml --early $(call RESULTS,sch_top)/1_2_yosys.v
+
+# OWN CHECKS
+check-floorplan: check-floorplan-tile check-floorplan-top
+check-floorplan-tile:
+	LEVEL=sch_tile CONFIG=flow/sch_tile/config.mk ODB=$(call RESULTS,sch_tile)/3_place.odb \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan-top:
+	LEVEL=sch_top CONFIG=flow/sch_top/config.mk ODB=$(call RESULTS,sch_top)/3_place.odb \
+		TILE_LEF=$(call RESULTS,sch_tile)/sch_tile.lef \
+		openroad -no_splash -exit scripts/check_floorplan.tcl
+
+ci:
+	.ci/run
+
+signoff:
+	signoff run signoff/sch_tile.toml
+	signoff run signoff/sch_top.toml
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/lint

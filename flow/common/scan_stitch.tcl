@@ -1,0 +1,67 @@
+set block [ord::get_db_block]
+set chain_count [llength [get_ports scan_in*]]
+
+# ORDER
+# The scan flops are cut into one vertical stripe per chain, with equal counts, and each
+# stripe is walked from north to south in bands of 5.4 um, alternating east and west.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set flops [lsort -integer -index 1 $flops]
+set band [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+set total [llength $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set keyed {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set row [expr {-($y / $band)}]
+    set step [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $step]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  lappend chains [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
+}
+
+# STITCH
+# Chain c starts at scan_in[c]. Its tail takes over whatever scan_in[c] fed before (the
+# first tile of that chain at the top), or drives scan_out[c] where it fed nothing.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set onward [$head getITerms]
+  foreach pin $onward {
+    $pin disconnect
+  }
+  set previous $head
+  set index 0
+  foreach inst [lindex $chains $chain] {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_$index"]
+      $output connect $previous
+    }
+    incr index
+  }
+  if {[llength $onward]} {
+    foreach pin $onward {
+      $pin connect $previous
+    }
+  } else {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+      odb::dbNet_destroy $tie
+    }
+  }
+  utl::info FLW 905 "Scan chain $chain: $index flops."
+}

@@ -1,0 +1,38 @@
+export DESIGN_NAME = sch_top
+export DESIGN_NICKNAME = sch_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
+                       $(sort $(wildcard $(RTL_DIR)/tile/*.sv)) \
+                       $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sch_top/func.sdc
+
+# HARDENED TILE AND SRAMS
+# The tile's RTL is read for its ports only, and its Liberty is left out of synthesis, whose
+# reader would refuse the NUM_USERS override on a Liberty cell. Its LEF and its views per
+# corner come from the tile's build. The SRAMs have a typical view only.
+export SYNTH_BLACKBOXES = sch_tile
+export TILE_RESULTS = $(PROJECT_ROOT)/build/flow/sch_tile/results/asap7/sch_tile/base
+export TILE_LEF = $(TILE_RESULTS)/sch_tile.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(TILE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS) $(TILE_RESULTS)/sch_tile_slow.lib
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS) $(TILE_RESULTS)/sch_tile_fast.lib
+
+# FLOORPLAN
+# Die and core follow from the tile's size: the die is the bounding rectangle of the L and
+# the core is the L itself.
+GEOMETRY = $(if $(wildcard $(TILE_LEF)),$(shell tclsh $(SCH_FLOW)/sch_top/geometry.tcl $(1) $(TILE_LEF)))
+export DIE_AREA := $(call GEOMETRY,die)
+export CORE_AREA := $(call GEOMETRY,core)
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(SCH_FLOW)/sch_top/floorplan_post.tcl
+export IO_CONSTRAINTS = $(SCH_FLOW)/sch_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SCH_FLOW)/sch_top/macros.tcl
+export PDN_TCL = $(SCH_FLOW)/sch_top/pdn.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(SCH_FLOW)/sch_top/final_report_pre.tcl

@@ -1,0 +1,35 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 and straps on M5 feed the cells. The M8 and M9 straps carry the supply
+# over the whole die, tiles and SRAMs included. M6 is the tiles' own supply layer and M7 is
+# left to signals, so the M5 straps reach M8 through via stacks. The M9 straps are the
+# supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# pdngen's default via arrays break the V6 and V8 spacing rules: cuts go at the pitches
+# that pass the kit's deck.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The tile's supply pins are its M6 straps, reached from the M9 straps by via stacks.
+define_pdn_grid -name tiles -macro -cells sch_tile -voltage_domains CORE \
+  -orient {R0 MX} -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.078
+
+# SRAMS
+# The SRAM supply pins run along M4, under the core grid's M5 straps.
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32} \
+  -voltage_domains CORE -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
