@@ -49,7 +49,10 @@
       "+test=config",
       "+test=reset",
       "+test=directed",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=structures",
+      "+test=boundary +seed=3",
+      "+test=boundary +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

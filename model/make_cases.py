@@ -40,6 +40,27 @@ def chain_table():
     return table
 
 
+def boundary_pair(rng, table, threshold):
+    """Victim and aggressor whose two products add up to the victim's limit plus 0 or 1, else None."""
+    victim = random_record(rng)
+    first, second = rng.choice([entry for entry in range(64) if table[entry]]), rng.randrange(64)
+    v, h = victim.beam1 >> 4, victim.beam1 & 0xF
+    beams = []
+    for entry in (first, second):
+        rows = [row for row in (v - entry % 4, v + entry % 4) if 0 <= row < 4]
+        columns = [column for column in (h - entry // 4, h + entry // 4) if 0 <= column < 16]
+        if not rows or not columns or table[entry] == 0:
+            return None
+        beams.append(beam(rng.choice(rows), rng.choice(columns)))
+    limit = victim.power1 * threshold + rng.randrange(2)
+    for power2 in rng.sample(range(1024), 1024):
+        rest = limit - power2 * table[second]
+        if rest >= 0 and rest % table[first] == 0 and rest // table[first] < 1024:
+            return victim, Record(weight=rng.randrange(1 << 16), beam1=beams[0], power1=rest // table[first],
+                                  beam2=beams[1], power2=power2)
+    return None
+
+
 def records_of(users, subbands=range(NUM_SUBBANDS), reserved=None):
     packets = []
     for subband in subbands:
@@ -128,6 +149,18 @@ def directed_sets(rng):
                                      power1=1023 if u % 3 == 0 else rng.randrange(1024), beam2=rng.randrange(64),
                                      power2=(0, 1, 1023)[u % 3]))
     sets.append(table_packets([255] * 64) + [config_packet(255, 0xFF)] + records_of(users) + [marker_packet()])
+
+    # Pairs exactly on the limit or one above it, with both products in play
+    table = [rng.randrange(1, 256) if rng.random() < 0.3 else 0 for _ in range(64)]
+    threshold = rng.randrange(1, 256)
+    users = full(lambda s, u: None)
+    for subband in range(NUM_SUBBANDS):
+        places = rng.sample(range(NUM_USERS), 16)
+        for victim_user, aggressor_user in zip(places[0::2], places[1::2]):
+            pair = next(filter(None, (boundary_pair(rng, table, threshold) for _ in range(50))), None)
+            if pair:
+                users[subband][victim_user], users[subband][aggressor_user] = pair
+    sets.append(table_packets(table) + [config_packet(threshold, 0xFF)] + records_of(users) + [marker_packet()])
 
     # Random sets
     for _ in range(3):

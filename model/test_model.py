@@ -2,7 +2,7 @@ import random
 
 import pytest
 
-from make_cases import CASES, write_cases
+from make_cases import CASES, boundary_pair, write_cases
 from sch_model import (EMPTY_WORD, LAST_FLAG, Record, Scheduler, beam, config_packet, conflicts, disturbs, leakage,
                        marker_packet, record_packet, result_word, schedule, segment_packet, table_packets)
 
@@ -104,6 +104,23 @@ def test_round_bound_on_random_sets():
         assert max(rounds.values(), default=0) <= 16
         assert all(users[i] is not None for i in rounds)
         assert not any(conflicts(users[i], users[j], table, threshold) for i in rounds for j in rounds if i < j)
+
+
+def test_boundary_pairs_sit_on_the_limit():
+    rng = random.Random(11)
+    table = [rng.randrange(1, 256) if rng.random() < 0.3 else 0 for _ in range(64)]
+    found = 0
+    for _ in range(300):
+        pair = boundary_pair(rng, table, 77)
+        if pair is None:
+            continue
+        victim, aggressor = pair
+        found += 1
+        total = (aggressor.power1 * leakage(table, aggressor.beam1, victim.beam1)
+                 + aggressor.power2 * leakage(table, aggressor.beam2, victim.beam1))
+        assert total - victim.power1 * 77 in (0, 1)
+        assert disturbs(aggressor, victim, table, 77) == (total > victim.power1 * 77)
+    assert found > 20
 
 
 def test_all_and_none_conflicting():

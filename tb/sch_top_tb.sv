@@ -366,6 +366,35 @@ module sch_top_tb;
       control(ITEM_READY, 100);
     endfunction
 
+    // Every user of every tile once leaves in round 16 on a path and once is the centre of a star, which every
+    // other user of its subband conflicts with.
+    function void structures();
+      subband_users_t users;
+      for (int shift = 0; shift < NUM_USERS; shift++) begin
+        for (int subband = 0; subband < NUM_SUBBANDS; subband++) begin
+          users[subband] = path_users(shift + 5 * subband, $urandom_range(1), $urandom_range(1));
+        end
+        set(users, 8'hFF, 1, path_table(), 1, 8'($urandom_range(12)), 8'hFF, 0);
+        for (int subband = 0; subband < NUM_SUBBANDS; subband++) begin
+          users[subband] = star_users((shift + 3 * subband) % NUM_USERS);
+        end
+        set(users, 8'hFF, 1, star_table(), 1, 8'($urandom_range(63)), 8'hFF, 0);
+      end
+    endfunction
+
+    // Groups of users on the compare boundary, over full-range tables and powers in all subbands
+    function void boundaries();
+      subband_users_t users;
+      leak_table_t    entries;
+      logic [7:0]     threshold;
+      for (int set_number = 0; set_number < 40; set_number++) begin
+        entries = boundary_table(10 + $urandom_range(20));
+        threshold = 8'(1 + $urandom_range(254));
+        for (int subband = 0; subband < NUM_SUBBANDS; subband++) users[subband] = boundary_users(entries, threshold);
+        set(users, 8'hFF, 1, entries, 1, threshold, 8'hFF, 0);
+      end
+    endfunction
+
     function void resets();
       subband_users_t users;
       // Three sets held back until the tiles hold results, then a minimum-length reset
@@ -378,6 +407,15 @@ module sch_top_tb;
       // Sparse set after the reset: stale bank words of absent users must not count
       users = random_users(15, 0);
       set(users, 8'hFF, 1, random_table(), 1, 8'($urandom), 8'hFF, 0);
+      control(ITEM_DRAIN, 0);
+      // Resets while every tile is idle with its clock gated off, after a drained set and right after a marker
+      control(ITEM_IDLE, 30);
+      control(ITEM_RESET_IN, 0, 8);
+      control(ITEM_RESUME, 0);
+      random_set(100, 8'hFF, 1);
+      control(ITEM_RESET_IN, 1, 8);
+      control(ITEM_RESUME, 0);
+      random_set(100, 8'hFF, 1);
       control(ITEM_DRAIN, 0);
       // Resets at random points of the record stream, the evaluation and the drain
       for (int round = 0; round < 5; round++) begin
@@ -530,6 +568,8 @@ module sch_top_tb;
         junk_while_idle = 1;
         stimulus.random_mix();
       end
+      "structures": stimulus.structures();
+      "boundary": stimulus.boundaries();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
   endtask
@@ -621,7 +661,7 @@ module sch_top_tb;
 
   task automatic start_reset(int length);
     rst_n = 1'b0;
-    reset_left = length - 1;
+    reset_left = length;
     reset_countdown = 0;
     reset_on_word = 0;
     fall_cycle = cycle;
@@ -838,7 +878,7 @@ module sch_top_tb;
     last_in_reset = 1;
     if (!$value$plusargs("test=%s", test)) test = "directed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 40000;
+    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 0;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     model = new();
@@ -856,6 +896,15 @@ module sch_top_tb;
     rise_cycle = 1 << 30;
     ready_seen = 0;
     build_test();
+    // Watchdog at 40,000 cycles and 1,000 more for every set
+    if (cycle_limit == 0) begin
+      cycle_limit = 40000;
+      foreach (stimulus.items[index]) begin
+        if (stimulus.items[index].kind == ITEM_PACKET && stimulus.items[index].data[63:61] == PACKET_MARKER) begin
+          cycle_limit += 1000;
+        end
+      end
+    end
     origin = 13;
     last_progress = 0;
     $display("test %s, %0d items", test, stimulus.items.size());
