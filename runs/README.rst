@@ -42,4 +42,15 @@ SerDes notch hatched).
      - 44,860 including the tiles' abstracts
      - trial_place.rst
 
+   * - tile-route-1
+     - sch_tile
+     - detailed routing, stopped in its second pass
+     - 0 after the tree (placement parasitics)
+     - 0
+     - +15.6 at SS after repair
+     - 0 (global route)
+     - 10,125 router markers when stopped
+     - about 3,000
+     - tile_route_1.rst
+
 Pictures: sch_tile_place.png and sch_top_place.png (run trial-place).
