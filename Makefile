@@ -94,6 +94,46 @@ ci:
 signoff:
 	signoff run signoff/sch_tile.toml
 	signoff run signoff/sch_top.toml
+	$(MAKE) check-own check-scan-shift-top LEVEL_STAGE=6_final
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/lint
+
+# OWN CHECKS ON THE BUILD
+# The placed databases by default. A bad input must make each check fail with its message.
+.PHONY: check-own check-own-bad check-four-state check-clock-gating check-vt-share check-scan-shift \
+	check-scan-shift-top
+LEVEL_STAGE ?= 3_place
+LEVEL_DATABASES = $(call RESULTS,sch_tile)/$(LEVEL_STAGE).odb $(call RESULTS,sch_top)/$(LEVEL_STAGE).odb
+OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) timeout 900 openroad -no_splash -exit
+
+check-own: check-four-state check-clock-gating check-vt-share check-scan-shift
+check-four-state:
+	scripts/four_state.sh
+check-clock-gating:
+	INPUTS="$(LEVEL_DATABASES)" $(OPENROAD_CHECK) scripts/clock_gating.tcl
+check-vt-share:
+	INPUTS="$(LEVEL_DATABASES)" $(OPENROAD_CHECK) scripts/vt_share.tcl
+check-scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --level sch_tile --stage $(LEVEL_STAGE)
+# The top's chains run through the tiles' netlists as well. Icarus needs most of an hour for
+# that, Verilator about 7 minutes to build and seconds to run.
+check-scan-shift-top:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --level sch_top --stage $(LEVEL_STAGE) --simulator verilator
+
+expect_failure = output=$$($(2) 2>&1) && { echo "$$output"; echo "the check passed a bad input"; exit 1; }; \
+	echo "$$output"; grep -qF -- '$(1)' <<<"$$output" || { echo "expected message: $(1)"; exit 1; }
+
+check-own-bad:
+	$(call expect_failure,FAIL tile_clk[7:0] is xxxxxxxx,\
+		scripts/four_state.sh --replace rtl/top/tile_clock_ctl.sv tests/cases/four_state_tile_clock_ctl.sv)
+	$(call expect_failure,FAIL rec_ready is x,scripts/four_state.sh --reset-cycles 0)
+	$(call expect_failure,FAIL clock_gating_ungated gated share 25.0% is under 90%,\
+		INPUTS=tests/cases/clock_gating_ungated.v $(OPENROAD_CHECK) scripts/clock_gating.tcl)
+	$(call expect_failure,is under 99.9%,\
+		LIMIT=99.9 INPUTS=$(call RESULTS,sch_tile)/$(LEVEL_STAGE).odb $(OPENROAD_CHECK) scripts/clock_gating.tcl)
+	$(call expect_failure,FAIL vt_share_slvt SLVT share 75.0% is over 25%,\
+		INPUTS=tests/cases/vt_share_slvt.v $(OPENROAD_CHECK) scripts/vt_share.tcl)
+	$(call expect_failure,FAIL chain 1: the pattern does not arrive,\
+		FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --level sch_tile --stage $(LEVEL_STAGE) \
+		--edit tests/cases/scan_shift_cut_link.tcl)

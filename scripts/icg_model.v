@@ -1,0 +1,6 @@
+// Simulation model of the kit cell ICGx1_ASAP7_75t_L (Liberty latch_posedge_precontrol).
+module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
