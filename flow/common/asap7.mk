@@ -38,11 +38,16 @@ export POST_FLOORPLAN_TCL = $(SCH_FLOW)/common/scan_swap.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.20
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# Run tile-route-1 packed cells into dense clusters that the detailed router could not reach on
+# M2: a lower target density and wider padding in global placement spread them.
+export PLACE_DENSITY_LB_ADDON = 0.10
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(SCH_FLOW)/common/global_place_post.tcl
 export TNS_END_PERCENT = 100
+
+# ROUTING
+export FASTROUTE_TCL = $(SCH_FLOW)/common/global_route.tcl
 
 # CLOCK TREE
 # Port budgets follow the built tree, so the constraints are read again after CTS before
