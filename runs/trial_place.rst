@@ -72,6 +72,33 @@ signoff/sch_top.toml --early`` on the top's netlist gave SIGNOFF PARTIAL with lo
 sdc, constrained and exceptions passing. The top's early run notes that the tile had no Liberty
 given, so paths into the tiles were not judged there.
 
+Own checks on the placed build
+------------------------------
+
+``make check-own`` on the databases of this run gave:
+
+::
+
+   sch_tile   flops   3817  gated   3681  share  96.4%
+   sch_top    flops   2507  gated   1138  share  45.4%
+   chip       flops  33043  gated  30586  share  92.6%  (sch_top own 2507 + 8 x sch_tile 3817)
+   CLOCK GATING PASS limit 90%
+
+No SLVT cell at either level (tile 18,391 cells, 54.7% LVT; top 13,582 cells, 36.8% LVT). The
+four-state run saw no unknown control output after an 8-cycle reset. The scan shift runs moved a
+pattern through the four tile chains (954, 954, 954 and 955 flops, the last inverted) and through
+the eight chains of the whole block (33,041 flops, Verilator, 11 s after a 7-minute build).
+
+Two findings for the RTL, not yet acted on:
+
+- The top's own flops are gated at 45.4%. Synthesis gives no clock gate to a flop that has both a
+  synchronous reset and an enable, which leaves 1,045 flops of ``u_rec_ingress`` (presence bitmaps
+  and configuration copies), 222 of ``u_collector`` and 33 of ``u_broadcaster`` ungated. The block
+  as a whole meets its 90%.
+- Synthesis merged the eight per-tile reset distribution registers and the top's own into one flop,
+  ``tile_rst_n[0]``, because they have the same input. The specification places one register near
+  each tile, so the registers need to be kept apart.
+
 What was not run
 ----------------
 
