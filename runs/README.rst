@@ -53,4 +53,16 @@ SerDes notch hatched).
      - about 3,000
      - tile_route_1.rst
 
-Pictures: sch_tile_place.png and sch_top_place.png (run trial-place).
+   * - tile-route-2
+     - sch_tile
+     - detailed routing, stopped in its first pass
+     - -3.7 after the tree (placement parasitics)
+     - -3.7
+     - not measured
+     - 0 (global route)
+     - 4,792 router markers at 60% of the first pass
+     - 3,103
+     - tile_route_2.rst
+
+Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_place_2.png (run
+tile-route-2).
