@@ -61,7 +61,7 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: model tests, lint, benches, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
+| `.ci/run` | the test command: model tests, lint, benches and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
 | `make bench` | both benches through `signoff run --only lock,design,bench` |
 | `make tile-place`, `make tile-abstract`, `make top-place` | the flow by level and stage, into `build/flow/` |
 | `make early` | `signoff run --early` on both levels |
