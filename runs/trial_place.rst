@@ -94,7 +94,10 @@ Two findings for the RTL, not yet acted on:
 - The top's own flops are gated at 45.4%. Synthesis gives no clock gate to a flop that has both a
   synchronous reset and an enable, which leaves 1,045 flops of ``u_rec_ingress`` (presence bitmaps
   and configuration copies), 222 of ``u_collector`` and 33 of ``u_broadcaster`` ungated. The block
-  as a whole meets its 90%.
+  as a whole meets its 90%. A synthesis trial that unmapped the synchronous resets ahead of
+  ``clockgate`` (``dffunmap -srst-only``) still gated 1,138 flops, so the reset is not the cause:
+  most of these flops have an enable of their own, one bit of the presence bitmap per address,
+  which no gate of four or more flops can share. The fix belongs in the RTL, with enables by group.
 - Synthesis merged the eight per-tile reset distribution registers and the top's own into one flop,
   ``tile_rst_n[0]``, because they have the same input. The specification places one register near
   each tile, so the registers need to be kept apart.
