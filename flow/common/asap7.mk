@@ -42,7 +42,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # M2: a lower target density and wider padding in global placement spread them.
 export PLACE_DENSITY_LB_ADDON = 0.10
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# The router's markers in tile-route-1 and -2 were mostly M2 end-of-line keep-outs between the
+# pins of abutting cells: one site between cells in detailed placement leaves room for them.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(SCH_FLOW)/common/global_place_post.tcl
 export TNS_END_PERCENT = 100
 
@@ -54,6 +56,7 @@ export FASTROUTE_TCL = $(SCH_FLOW)/common/global_route.tcl
 # any repair. ORFS unsets SDC_FILE by then, hence a name of our own.
 export SCH_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SCH_FLOW)/common/cts_pre.tcl
 export POST_CTS_TCL = $(SCH_FLOW)/common/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 

@@ -4,6 +4,9 @@ set chain_count [llength [get_ports scan_in*]]
 # ORDER
 # The scan flops are cut into one vertical stripe per chain, with equal counts, and each
 # stripe is walked from north to south in bands of 5.4 um, alternating east and west.
+# Within a stripe, the flops behind one clock gate follow each other in that walk, group after
+# group. A link between two gates' branches had to absorb their skew, and in run
+# tile-route-3 such links took 2,318 of the tile's 2,698 hold buffers.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -25,7 +28,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend keyed [list $inst $row $step]
   }
   set keyed [lsort -integer -index 2 $keyed]
-  lappend chains [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
+  set walk [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
+
+  set groups [dict create]
+  foreach inst $walk {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  lappend chains [concat {*}[dict values $groups]]
 }
 
 # STITCH
