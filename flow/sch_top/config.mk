@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS) $(TILE_RESULTS)/sch_tile_slow.lib
 export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS) $(TILE_RESULTS)/sch_tile_fast.lib
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
 
 # FLOORPLAN
 # Die and core follow from the tile's size: the die is the bounding rectangle of the L and
@@ -36,3 +37,14 @@ export PDN_TCL = $(SCH_FLOW)/sch_top/pdn.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(SCH_FLOW)/sch_top/final_report_pre.tcl
+
+# PLACEMENT AND CLOCK TREE
+export POST_GLOBAL_PLACE_TCL = $(SCH_FLOW)/sch_top/global_place_post.tcl
+export PRE_CTS_TCL = $(SCH_FLOW)/sch_top/cts_pre.tcl
+export POST_CTS_TCL = $(SCH_FLOW)/sch_top/cts_post.tcl
+
+# The top's cells share the channels and the hub strip between fixed tiles and SRAMs. At the
+# tile's target density (0.30 here) global placement diverged (GPL-0305); the trial placement
+# converged at 0.41.
+export PLACE_DENSITY_LB_ADDON =
+export PLACE_DENSITY = 0.45
