@@ -57,14 +57,24 @@ synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
 place: tile-place top-place
 
-# The abstract of the placed tile: one session per corner, read with the constraints that
-# leave the clock port without a driving cell.
-ABSTRACT_SOURCE ?= 3_place
+# The tile's views: one session per corner, read with the constraints that leave the clock
+# port without a driving cell. ABSTRACT_SOURCE = 3_place serves an early look at the top.
+ABSTRACT_SOURCE ?= 6_final
 tile-abstract:
 	for corner in WC TC BC; do \
 		$(call ORFS,sch_tile) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 			RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done
+
+# WHOLE FLOW
+# The tile to GDS and its views, then the top to GDS on them.
+.PHONY: flow tile top
+flow: top
+tile:
+	$(call ORFS,sch_tile) finish
+	$(MAKE) tile-abstract
+top: tile
+	$(call ORFS,sch_top) finish
 
 # Slack, area, cell counts and shares of a stage, by default the placed one.
 REPORT_STAGE ?= 3_place
@@ -91,7 +101,7 @@ check-floorplan-top:
 ci:
 	.ci/run
 
-signoff:
+signoff: flow
 	signoff run signoff/sch_tile.toml
 	signoff run signoff/sch_top.toml
 	$(MAKE) check-own check-scan-shift-top LEVEL_STAGE=6_final
