@@ -65,6 +65,7 @@ module broadcaster #(
   logic        config_last;
   logic        record_go;
   logic        subband_end;
+  logic        set_step;
   logic [7:0]  todo_after;
   logic        issue;
   logic [1:0]  issue_kind;
@@ -101,51 +102,56 @@ module broadcaster #(
   assign issue_addr = (phase == RECORDS) ? {subband, user} : {4'd0, segment[3:0]};
   assign issue_last = (config_last & (todo == 8'd0)) | (subband_end & (todo_after == 8'd0));
 
+  // The set registers change only when a set starts, when its configuration ends and when
+  // a subband ends, so they share one enable.
+  assign set_step = start | config_last | subband_end;
+
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      phase <= IDLE;
-      bank <= 1'b0;
-      segment <= 5'd0;
-      subband <= 3'd0;
-      user <= 5'd0;
-      todo <= 8'd0;
-    end else begin
-      case (phase)
-        IDLE: begin
-          if (start) begin
-            phase <= CONFIG;
-            segment <= 5'd1;
-            todo <= set_mask;
-          end
+    if (!rst_n || set_step) begin
+      if (!rst_n) begin
+        phase <= IDLE;
+        bank <= 1'b0;
+        subband <= 3'd0;
+        todo <= 8'd0;
+      end else if (start) begin
+        phase <= CONFIG;
+        todo <= set_mask;
+      end else if (config_last) begin
+        subband <= lowest_set(todo);
+        if (todo == 8'd0) begin
+          phase <= IDLE;
+          bank <= ~bank;
+        end else begin
+          phase <= RECORDS;
         end
-        CONFIG: begin
-          segment <= segment + 5'd1;
-          if (config_last) begin
-            segment <= 5'd0;
-            subband <= lowest_set(todo);
-            user <= 5'd0;
-            if (todo == 8'd0) begin
-              phase <= IDLE;
-              bank <= ~bank;
-            end else begin
-              phase <= RECORDS;
-            end
-          end
+      end else begin
+        todo <= todo_after;
+        subband <= lowest_set(todo_after);
+        if (todo_after == 8'd0) begin
+          phase <= IDLE;
+          bank <= ~bank;
         end
-        default: begin
-          if (record_go)
-            user <= user + 5'd1;
-          if (subband_end) begin
-            user <= 5'd0;
-            todo <= todo_after;
-            subband <= lowest_set(todo_after);
-            if (todo_after == 8'd0) begin
-              phase <= IDLE;
-              bank <= ~bank;
-            end
-          end
-        end
-      endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || start || phase == CONFIG) begin
+      if (!rst_n || config_last)
+        segment <= 5'd0;
+      else if (start)
+        segment <= 5'd1;
+      else
+        segment <= segment + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || config_last || record_go) begin
+      if (!rst_n || config_last || subband_end)
+        user <= 5'd0;
+      else
+        user <= user + 5'd1;
     end
   end
 

@@ -53,14 +53,21 @@ module collector (
   logic             pull_end;
   logic             finish_ready;
   logic             empty_write;
+  logic             set_open;
 
   logic [7:0]       busy;
   logic [7:0]       held;
+  logic [7:0]       finished;
+  logic             status_step;
   logic [7:0][5:0]  count;
   logic [7:0]       clear_held;
   logic [3:0]       end_valid;
   logic [2:0][2:0]  end_tile;
   logic [7:0]       tile_done;
+  logic             end_shift;
+  logic             select_start;
+  logic             select_step;
+  logic [7:0]       start_here;
 
   logic [1:0][7:0]  queue;
   logic             queue_head;
@@ -80,30 +87,25 @@ module collector (
 
   // TILE STATUS
   // A done pulse counts only while the tile is known to evaluate, because a stopped tile
-  // clock can leave the pulse register high.
-  for (genvar k = 0; k < 8; k++) begin : gen_status
-    logic finished;
+  // clock can leave the pulse register high. The status bits of all tiles share one enable.
+  assign finished = busy & sel_done;
+  assign status_step = |record_start | |finished | |clear_held;
 
-    assign finished = busy[k] & sel_done[k];
-
-    always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || status_step) begin
       if (!rst_n) begin
-        busy[k] <= 1'b0;
-        held[k] <= 1'b0;
+        busy <= 8'd0;
+        held <= 8'd0;
       end else begin
-        if (record_start[k])
-          busy[k] <= 1'b1;
-        else if (finished)
-          busy[k] <= 1'b0;
-        if (finished)
-          held[k] <= 1'b1;
-        else if (clear_held[k])
-          held[k] <= 1'b0;
+        busy <= record_start | (busy & ~finished);
+        held <= finished | (held & ~clear_held);
       end
     end
+  end
 
+  for (genvar k = 0; k < 8; k++) begin : gen_count
     always_ff @(posedge clk_core) begin
-      if (finished)
+      if (finished[k])
         count[k] <= sel_count[k];
     end
   end
@@ -146,6 +148,7 @@ module collector (
   assign candidate_ready = candidate_active & candidate_held & ~candidate_empty;
   assign scan_skip = (state == SCAN) & (~candidate_active | (candidate_held & candidate_empty));
   assign pull_end = (state == PULL) & (pulls_left == 6'd0);
+  assign set_open = (state == IDLE) & (queue_used != 2'd0) & ~bank_complete[write_bank];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -154,15 +157,13 @@ module collector (
       prep_count <= 2'd0;
       pulls_left <= 6'd0;
       write_bank <= 1'b0;
-      set_mask <= 8'd0;
       sel_pull <= 8'd0;
     end else begin
       case (state)
         IDLE: begin
-          if (queue_used != 2'd0 && !bank_complete[write_bank]) begin
+          if (set_open) begin
             state <= SCAN;
             tile <= 3'd0;
-            set_mask <= queue[queue_head];
           end
         end
         SCAN: begin
@@ -213,42 +214,62 @@ module collector (
   end
 
   always_ff @(posedge clk_core) begin
-    if (state == IDLE)
-      pull_count <= 9'd0;
-    else if (|sel_pull)
-      pull_count <= pull_count + 9'd1;
+    if (!rst_n || set_open) begin
+      if (!rst_n)
+        set_mask <= 8'd0;
+      else
+        set_mask <= queue[queue_head];
+    end
+  end
+
+  // Both counts are cleared as a set opens, not throughout idle, so that their gate stays off
+  // between sets.
+  always_ff @(posedge clk_core) begin
+    if (set_open || |sel_pull) begin
+      if (set_open)
+        pull_count <= 9'd0;
+      else
+        pull_count <= pull_count + 9'd1;
+    end
   end
 
   // SELECT WINDOWS
   // A tile is selected from its first pull until a few cycles after its last one, which
   // covers the two-cycle word latency and the return of the last word. Its held state
   // clears at the same time, and only then may its next set's records start.
-  always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      end_valid <= 4'd0;
-    else
-      end_valid <= {end_valid[2:0], pull_end};
-  end
+
+  // The pull end pipeline moves only while it holds one.
+  assign end_shift = ~rst_n | pull_end | (end_valid != 4'd0);
 
   always_ff @(posedge clk_core) begin
-    end_tile <= {end_tile[1:0], tile};
+    if (end_shift) begin
+      if (!rst_n)
+        end_valid <= 4'd0;
+      else
+        end_valid <= {end_valid[2:0], pull_end};
+      end_tile <= {end_tile[1:0], tile};
+    end
   end
+
+  assign select_start = ((state == SCAN) | (pull_end & (tile != 3'd7) & gate_steady[candidate]))
+                      & candidate_ready;
 
   for (genvar k = 0; k < 8; k++) begin : gen_select
-    logic start_here;
-
-    assign start_here = ((state == SCAN) | (pull_end & (tile != 3'd7) & gate_steady[candidate]))
-                      & candidate_ready & (candidate == k);
+    assign start_here[k] = select_start & (candidate == k);
     assign tile_done[k] = end_valid[2] & (end_tile[2] == k);
     assign clear_held[k] = tile_done[k] | (scan_skip & candidate_active & (candidate == k));
+  end
 
-    always_ff @(posedge clk_core) begin
+  // The enable leaves out the late gate_steady term of select_start. When it is low the
+  // data input keeps every bit anyway.
+  assign select_step = ((state == SCAN) | pull_end) & candidate_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || select_step || end_valid[2]) begin
       if (!rst_n)
-        tile_select[k] <= 1'b0;
-      else if (start_here)
-        tile_select[k] <= 1'b1;
-      else if (tile_done[k])
-        tile_select[k] <= 1'b0;
+        tile_select <= 8'd0;
+      else
+        tile_select <= start_here | (tile_select & ~tile_done);
     end
   end
 
@@ -281,15 +302,36 @@ module collector (
     end
   end
 
+  // The data registers load only with a word and hold it between words, so each group is
+  // masked with its valid on the way to return_data.
   always_ff @(posedge clk_core) begin
-    group_last[0] <= |masked_last[3:0];
-    group_last[1] <= |masked_last[5:4];
-    group_last[2] <= |masked_last[7:6];
-    group_data[0] <= masked_data[0] | masked_data[1] | masked_data[2] | masked_data[3];
-    group_data[1] <= masked_data[4] | masked_data[5];
-    group_data[2] <= masked_data[6] | masked_data[7];
-    return_last <= |(group_last & group_valid);
-    return_data <= group_data[0] | group_data[1] | group_data[2];
+    if (|masked_valid[3:0]) begin
+      group_last[0] <= |masked_last[3:0];
+      group_data[0] <= masked_data[0] | masked_data[1] | masked_data[2] | masked_data[3];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (|masked_valid[5:4]) begin
+      group_last[1] <= |masked_last[5:4];
+      group_data[1] <= masked_data[4] | masked_data[5];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (|masked_valid[7:6]) begin
+      group_last[2] <= |masked_last[7:6];
+      group_data[2] <= masked_data[6] | masked_data[7];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (|group_valid) begin
+      return_last <= |(group_last & group_valid);
+      return_data <= (group_data[0] & {32{group_valid[0]}})
+                   | (group_data[1] & {32{group_valid[1]}})
+                   | (group_data[2] & {32{group_valid[2]}});
+    end
   end
 
   // The last flag must come with the word of a tile's last pull.
@@ -300,10 +342,12 @@ module collector (
 
   // BANK WRITE
   always_ff @(posedge clk_core) begin
-    if (state == IDLE)
-      write_count <= 9'd0;
-    else if (return_valid || empty_write)
-      write_count <= write_count + 9'd1;
+    if (set_open || return_valid || empty_write) begin
+      if (set_open)
+        write_count <= 9'd0;
+      else
+        write_count <= write_count + 9'd1;
+    end
   end
 
   assign bank_write[0] = (return_valid | empty_write) & ~write_bank;

@@ -119,12 +119,28 @@ module rec_ingress #(
   end
 
   // PRESENCE BITMAP
+  // Bits are written in groups of one subband, so that each group shares an enable and a
+  // clock gate. Opening a bank for filling clears it.
   for (genvar b = 0; b < 2; b++) begin : gen_presence
-    always_ff @(posedge clk_core) begin
-      if (!rst_n || (open_event && fill_bank != b))
-        presence[b] <= '0;
-      else if (bank_write[b])
-        presence[b][write_addr] <= 1'b1;
+    logic clear;
+
+    assign clear = !rst_n || (open_event && fill_bank != b);
+
+    for (genvar g = 0; g < 8; g++) begin : gen_subband
+      logic        write_here;
+      logic [31:0] user_bit;
+
+      assign write_here = bank_write[b] && write_addr[7:5] == g;
+      assign user_bit = 32'd1 << write_addr[4:0];
+
+      always_ff @(posedge clk_core) begin
+        if (clear || write_here) begin
+          if (clear)
+            presence[b][32*g +: 32] <= '0;
+          else
+            presence[b][32*g +: 32] <= presence[b][32*g +: 32] | user_bit;
+        end
+      end
     end
   end
 
@@ -132,34 +148,47 @@ module rec_ingress #(
 
   // CONFIGURATION
   // Only bank 0 takes reset values, because bank 1 is loaded from bank 0 when it first opens.
+  // Reset is part of each enable, so that the word keeps its clock gate.
   for (genvar b = 0; b < 2; b++) begin : gen_config
     logic reset_values;
     logic load_copy;
     logic write_here;
+    logic write_config;
 
     assign reset_values = (b == 0) && !rst_n;
     assign load_copy = open_event && (fill_bank != b);
     assign write_here = fill_bank == b;
+    assign write_config = is_config && write_here;
 
-    always_ff @(posedge clk_core) begin
-      if (reset_values)
-        table_q[b] <= '0;
-      else if (load_copy)
-        table_q[b] <= table_q[1 - b];
-      else if (is_segment && write_here)
-        table_q[b][packet[60:57]] <= packet[31:0];
+    for (genvar s = 0; s < 16; s++) begin : gen_segment
+      logic write_segment;
+
+      assign write_segment = is_segment && write_here && packet[60:57] == s;
+
+      always_ff @(posedge clk_core) begin
+        if (reset_values || load_copy || write_segment) begin
+          if (reset_values)
+            table_q[b][s] <= '0;
+          else if (load_copy)
+            table_q[b][s] <= table_q[1 - b][s];
+          else
+            table_q[b][s] <= packet[31:0];
+        end
+      end
     end
 
     always_ff @(posedge clk_core) begin
-      if (reset_values) begin
-        threshold_q[b] <= 8'h00;
-        mask_q[b] <= 8'hFF;
-      end else if (load_copy) begin
-        threshold_q[b] <= threshold_q[1 - b];
-        mask_q[b] <= mask_q[1 - b];
-      end else if (is_config && write_here) begin
-        threshold_q[b] <= packet[7:0];
-        mask_q[b] <= packet[15:8];
+      if (reset_values || load_copy || write_config) begin
+        if (reset_values) begin
+          threshold_q[b] <= 8'h00;
+          mask_q[b] <= 8'hFF;
+        end else if (load_copy) begin
+          threshold_q[b] <= threshold_q[1 - b];
+          mask_q[b] <= mask_q[1 - b];
+        end else begin
+          threshold_q[b] <= packet[7:0];
+          mask_q[b] <= packet[15:8];
+        end
       end
     end
   end

@@ -19,6 +19,7 @@ module res_drain (
 
   logic            drain_bank;
   logic            active;
+  logic            drain_start;
   logic [8:0]      words_left;
   logic [7:0]      next_addr;
   logic            issue;
@@ -50,24 +51,26 @@ module res_drain (
   assign issue = active & ((buffer_used + in_flight) < BUFFER_DEPTH);
   assign issue_last = words_left == 9'd1;
 
+  assign drain_start = ~active & bank_complete[drain_bank];
+
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      drain_bank <= 1'b0;
-      active <= 1'b0;
-      words_left <= 9'd0;
-      next_addr <= 8'd0;
-    end else if (!active) begin
-      if (bank_complete[drain_bank]) begin
+    if (!rst_n || drain_start || issue) begin
+      if (!rst_n) begin
+        drain_bank <= 1'b0;
+        active <= 1'b0;
+        words_left <= 9'd0;
+        next_addr <= 8'd0;
+      end else if (drain_start) begin
         active <= 1'b1;
         words_left <= bank_count[drain_bank];
         next_addr <= 8'd0;
-      end
-    end else if (issue) begin
-      words_left <= words_left - 9'd1;
-      next_addr <= next_addr + 8'd1;
-      if (issue_last) begin
-        active <= 1'b0;
-        drain_bank <= ~drain_bank;
+      end else begin
+        words_left <= words_left - 9'd1;
+        next_addr <= next_addr + 8'd1;
+        if (issue_last) begin
+          active <= 1'b0;
+          drain_bank <= ~drain_bank;
+        end
       end
     end
   end

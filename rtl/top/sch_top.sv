@@ -99,12 +99,18 @@ module sch_top #(
     .rst_sync_n (rst_sync_n)
   );
 
+  // The registers share one input, so synthesis would merge them. Keep marks each one so
+  // that it can be placed beside its own tile.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     top_rst_n <= rst_sync_n;
   end
 
-  always_ff @(posedge clk_core) begin
-    tile_rst_n <= {8{rst_sync_n}};
+  for (genvar k = 0; k < 8; k++) begin : gen_tile_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      tile_rst_n[k] <= rst_sync_n;
+    end
   end
 
   // RECORD INGRESS
