@@ -118,6 +118,9 @@ LEVEL_DATABASES = $(call RESULTS,sch_tile)/$(LEVEL_STAGE).odb $(call RESULTS,sch
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) timeout 900 openroad -no_splash -exit
 
 check-own: check-four-state check-clock-gating check-vt-share check-scan-shift
+.PHONY: check-flat-timing
+check-flat-timing:
+	FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) scripts/flat_timing.sh
 check-four-state:
 	scripts/four_state.sh
 check-clock-gating:
@@ -147,3 +150,12 @@ check-own-bad:
 	$(call expect_failure,FAIL chain 1: the pattern does not arrive,\
 		FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --level sch_tile --stage $(LEVEL_STAGE) \
 		--edit tests/cases/scan_shift_cut_link.tcl)
+	mkdir -p $(BUILD)/checks
+	sed -f tests/cases/flat_timing_bad/unlinked_tile.sed build/signoff/sch_top/layout/final.v \
+		>$(BUILD)/checks/flat_timing_unlinked.v
+	$(call expect_failure,u_tile3 is not linked to the tile's netlist,\
+		TOP_NETLIST=$(BUILD)/checks/flat_timing_unlinked.v WORK=$(BUILD)/checks/flat_timing_bad \
+		FLOW_HOME=$(FLOW_HOME) timeout 1800 sta -no_splash -no_init -exit scripts/flat_timing.tcl)
+	$(call expect_failure,missing tests/cases/flat_timing_bad/SS.spef,\
+		TOP_PARASITICS=tests/cases/flat_timing_bad WORK=$(BUILD)/checks/flat_timing_bad \
+		FLOW_HOME=$(FLOW_HOME) timeout 1800 sta -no_splash -no_init -exit scripts/flat_timing.tcl)
