@@ -66,6 +66,12 @@ tile-abstract:
 			RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done
 
+# The top's supply feed points for sign-off, from its floorplan. The file is committed.
+.PHONY: top-sources
+top-sources:
+	ODB=$(call RESULTS,sch_top)/2_floorplan.odb OUT=signoff/sch_top.sources.toml \
+		openroad -no_splash -exit scripts/power_sources.tcl
+
 # WHOLE FLOW
 # The tile to GDS and its views, then the top to GDS on them.
 .PHONY: flow tile top

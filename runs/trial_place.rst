@@ -89,7 +89,7 @@ four-state run saw no unknown control output after an 8-cycle reset. The scan sh
 pattern through the four tile chains (954, 954, 954 and 955 flops, the last inverted) and through
 the eight chains of the whole block (33,041 flops, Verilator, 11 s after a 7-minute build).
 
-Two findings for the RTL, not yet acted on:
+Two findings for the RTL, both fixed in the RTL since (commit 1c89e2d):
 
 - The top's own flops are gated at 45.4%. Synthesis gives no clock gate to a flop that has both a
   synchronous reset and an enable, which leaves 1,045 flops of ``u_rec_ingress`` (presence bitmaps
@@ -101,6 +101,11 @@ Two findings for the RTL, not yet acted on:
 - Synthesis merged the eight per-tile reset distribution registers and the top's own into one flop,
   ``tile_rst_n[0]``, because they have the same input. The specification places one register near
   each tile, so the registers need to be kept apart.
+
+With enables by group in ``rec_ingress``, ``collector``, ``broadcaster`` and ``res_drain``, the
+synthesized top has 2,400 of its 2,515 flops behind a gate (95.4%, 96.4% over the block). A keep
+attribute holds the eight tile reset registers apart. The port traces of all twelve top bench
+runs are the same cycle for cycle as before the change.
 
 What was not run
 ----------------

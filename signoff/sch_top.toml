@@ -1,4 +1,4 @@
-include = "signoff/sch_top.limits.toml"
+include = ["signoff/sch_top.limits.toml", "signoff/sch_top.sources.toml"]
 design = "designs/sch_top.json"
 
 [files]
@@ -14,6 +14,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "sch_tile"
+lef = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile.lef"
+gds = "build/flow/sch_tile/results/asap7/sch_tile/base/6_final.gds"
+lib = { slow = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile_slow.lib", typical = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile_typical.lib", fast = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile_fast.lib" }
 
 [power]
 workload = "test=sustained"
