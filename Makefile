@@ -110,7 +110,7 @@ ci:
 signoff: flow
 	signoff run signoff/sch_tile.toml
 	signoff run signoff/sch_top.toml
-	$(MAKE) check-own check-scan-shift-top LEVEL_STAGE=6_final
+	$(MAKE) check-own check-scan-shift-top check-flat-timing check-power LEVEL_STAGE=6_final
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/lint
@@ -124,7 +124,9 @@ LEVEL_DATABASES = $(call RESULTS,sch_tile)/$(LEVEL_STAGE).odb $(call RESULTS,sch
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) timeout 900 openroad -no_splash -exit
 
 check-own: check-four-state check-clock-gating check-vt-share check-scan-shift
-.PHONY: check-flat-timing
+.PHONY: check-flat-timing check-power
+check-power:
+	FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) scripts/power.sh --jobs $(NUM_CORES)
 check-flat-timing:
 	FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) scripts/flat_timing.sh
 check-four-state:
@@ -156,6 +158,8 @@ check-own-bad:
 	$(call expect_failure,FAIL chain 1: the pattern does not arrive,\
 		FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --level sch_tile --stage $(LEVEL_STAGE) \
 		--edit tests/cases/scan_shift_cut_link.tcl)
+	$(call expect_failure,could not read total and macro power in tests/cases/power_bad/reports/idle.power.txt,\
+		scripts/power.sh --reports tests/cases/power_bad/reports)
 	mkdir -p $(BUILD)/checks
 	sed -f tests/cases/flat_timing_bad/unlinked_tile.sed build/signoff/sch_top/layout/final.v \
 		>$(BUILD)/checks/flat_timing_unlinked.v

@@ -1,0 +1,56 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach flavour {LVT RVT SLVT} {
+    set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]]
+    if {[llength $files] == 0} {
+      error "no $group $flavour Liberty at TT"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach ram {fakeram_256x64 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$ram.lib
+}
+
+# NETLISTS
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design sch_top
+
+# CONSTRAINTS
+# The final netlist carries its clock tree.
+set ::clock_tree_built 1
+read_sdc constraints/sch_top/func.sdc
+
+# PARASITICS
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+  foreach tile $::env(TILES) {
+    read_spef -path $tile $::env(TILE_SPEF)
+  }
+}
+
+# ACTIVITY
+read_vcd -scope TOP/sch_top_tb/dut $::env(VCD)
+
+# REPORT
+set report $::env(REPORT)
+set file [open $report w]
+puts $file "run $::env(RUN)"
+puts $file "window $::env(WINDOW)"
+puts $file "activity $::env(VCD)"
+if {$::env(TOP_SPEF) ne ""} {
+  puts $file "parasitics $::env(TOP_SPEF) $::env(TILE_SPEF)"
+} else {
+  puts $file "parasitics none"
+}
+puts $file "drivers [llength [get_pins -hierarchical * -filter {direction == output}]]"
+puts $file ""
+close $file
+if {$::env(TOP_SPEF) ne ""} {
+  report_parasitic_annotation >> $report
+}
+report_activity_annotation >> $report
+report_power -digits 6 >> $report
+report_activity_annotation -report_unannotated > [file rootname $report].unannotated.txt
