@@ -490,7 +490,25 @@ gate is ``scan_en``, so the gates are transparent while shifting.
      - its gate at the top
 
 At least 90% of the flops of each level must be behind a clock gate. A tile's flops are counted
-against the tile's own gates, not the gate at the top.
+against the tile's own gates, not the gate at the top. At the top, the presence bitmap is gated
+per subband and bank, and the collector, broadcaster and drain registers by group. The tile gates'
+enable registers stay ungated, since a gate in front of them would launch them later on a path
+that already has less than a cycle.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder runs at both levels with the clock wires estimated on M5, where they are
+routed, instead of the platform's generic clock wire. At the top, each tile's gate and its enable
+register are placed at the tile's clock pin after global placement. The SRAM clock pins are taken
+off the clock net before the tree is built and are then joined to the nearest leaf of the ungated
+register tree, so that each SRAM is clocked with the registers around it. The tree builder reads
+the tile's insertion delay from its Liberty view and delays the top's register tree to match.
+
+Scan chains are stitched after global placement. The flops are cut into one vertical stripe per
+chain, and within a stripe the flops behind one clock gate follow each other. A link between two
+gates' branches must cover their skew with only a flop's clock-to-output delay, and such links
+took most of the hold buffers when the chains followed location alone.
 
 Reset
 -----
@@ -720,6 +738,8 @@ across the strip, the western one mirrored (MY).
      - south edge, below the hub strip
    * - ``clk_core``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west edge
+
+The tile's clock pin is at the middle of its north edge, over the centre of its tree.
 
 Tiles route on M1 to M6 with their supply pins on M6. The top routes signals up to M7, also over
 the tiles, and uses M8 and M9 for power only.

@@ -64,5 +64,49 @@ SerDes notch hatched).
      - 3,103
      - tile_route_2.rst
 
+   * - tile-route-3
+     - sch_tile
+     - detailed routing, stopped in its second pass
+     - 0 after the tree (placement parasitics)
+     - 0
+     - met after repair (2,702 hold buffers)
+     - 0 (global route)
+     - 7,527 router markers after the first pass
+     - about 3,100 at 50% starting utilization
+     - tile_route_3.rst
+
+   * - tile-route-4
+     - sch_tile
+     - detailed routing, stopped in its first pass to free cores
+     - 0 after the tree (placement parasitics)
+     - 0
+     - met after repair (337 hold buffers)
+     - 0 (global route)
+     - not reached
+     - 50% starting utilization
+     - tile_route_3.rst
+
+   * - tile-route-5
+     - sch_tile
+     - detailed routing
+     - 0 at global route (worst +16.1)
+     - 0
+     - met after repair (350 hold buffers after the tree, 22 at global route)
+     - 0 (global route)
+     - see tile_route_5.rst
+     - 3,252 (68% of the core)
+     - tile_route_5.rst
+
+   * - top-route-1
+     - sch_top
+     - detailed routing, stopped by DRT-0206 after the first pass
+     - 0 after the tree (placement parasitics, worst +3.5)
+     - 0
+     - +6.7 at FF after repair (1,081 hold buffers)
+     - 0 (global route)
+     - 40 unreached ``rec_*`` pins
+     - 44,633 including the tiles' abstracts
+     - top_route_1.rst
+
 Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_place_2.png (run
-tile-route-2).
+tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing).

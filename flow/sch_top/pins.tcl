@@ -11,14 +11,20 @@ set_io_pin_constraint -region bottom:[format %.3f $hub_x0]-[format %.3f $hub_x1]
 
 # RECORD STREAM
 # On the notch's horizontal edge above the hub strip. That edge lies inside the die, where
-# place_pins does not go, so each pin is placed on its own, evenly spread and reaching
-# 0.4 um down from the edge.
+# place_pins does not go, so each pin is placed on its own, evenly spread on the M5 tracks.
+# Pins of 0.4 um that sat off the tracks against the notch's obstruction were left unreached
+# by the detailed router (DRT-0206 in run top-route-1), so they reach 1.08 um down.
 set names [lsort -dictionary [lmap port [get_ports {rec_valid rec_ready rec_data[*]}] {get_full_name $port}]]
+set track_offset 0.012
+set track_pitch 0.048
+set length 1.08
 set x0 [expr {max($notch_x0, $hub_x0) + 1.0}]
 set pitch [expr {($hub_x1 - 1.0 - $x0) / ([llength $names] - 1)}]
 set index 0
 foreach name $names {
-  place_pin -pin_name $name -layer M5 -pin_size {0.024 0.4} \
-    -location [list [expr {$x0 + $index * $pitch}] [expr {$notch_y0 - 0.2}]]
+  set x [expr {$x0 + $index * $pitch}]
+  set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+  place_pin -pin_name $name -layer M5 -pin_size [list 0.024 $length] \
+    -location [list $x [expr {$notch_y0 - $length / 2}]]
   incr index
 }

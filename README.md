@@ -11,32 +11,44 @@ a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul S
 The top after detailed placement (run trial-place): tiles outlined, SRAMs in the hub strip, the
 SerDes notch hatched at the upper right.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed at 1.111 ns. A
-first clock tree and routing run of the tile was stopped in detailed routing (runs/tile_route_1.rst).
-Routing at both levels, GDS, hand-off views and the full `signoff` run are still open. The RTL is
-not frozen yet.
+**Status: not signed off.** Both levels run through the clock tree and global routing at full
+size and 1.111 ns with setup and hold met on placement and global-route parasitics. The tile's
+detailed routing converges but slowly (runs/tile_route_5.rst), and the top's first detailed route
+stopped on unreached record-stream pins (runs/top_route_1.rst). GDS, hand-off views from the
+routed tile, the full `signoff` runs, flat timing, IR drop and the power ratios are still open.
+The RTL is not frozen yet.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met after placement at both levels (tile +56 ps, top +47 ps) | trial-place |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met after global routing (tile, worst +16 ps) and after the clock tree (top, worst +3.5 ps), estimates from placement and global-route parasitics | tile-route-5, top-route-1 |
+| hold at SS and FF | met | met after repair with a 10 ps margin at both levels, same parasitics | tile-route-5, top-route-1 |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
-| flops behind clock gates | 90% | block 92.6% (tile 96.4%, top's own flops 45.4%) | `make check-clock-gating` on trial-place |
-| SLVT share per level | 25% | 0% at both levels | `make check-vt-share` on trial-place |
-| no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset, 400 idle cycles and one set | `make check-four-state` |
-| scan shift through every chain | all chains | 8 chains, 33,041 flops, all shift | `make check-scan-shift-top` on trial-place |
-| tile starting utilization | 58% | 58.3% | trial-place |
-| channels between tiles | 12 um | at most 12 um | trial-place |
-| skew, insertion delay | 100 ps, 595 ps | tile alone about 166 ps and 285 ps with the stock tree, missed | tile-route-1 |
+| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating` on the placed tile-route-5 and top-route-1 |
+| SLVT share per level | 25% | 0% at both levels | `make check-vt-share`, same databases |
+| no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
+| scan shift through every chain | all chains | 8 chains, 33,049 flops, all shift | `make check-scan-shift-top`, same databases |
+| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68% after the tree and its repair) | tile-route-5 |
+| channels between tiles | 12 um | at most 12 um | top-route-1 |
+| skew over both levels | 100 ps | about 134 ps over the top's own flops, 47 ps inside a tile, estimate, missed | top-route-1, tile-route-5 |
+| insertion delay from `clk_core` | 595 ps | about 697 ps, estimate, missed | top-route-1 |
 | static IR drop per rail | 2% (tile 0.4%, top 1.6%) | not measured yet | |
-| idle and two-subband power | 15%, 35% of full load | not measured yet | |
-| hold at FF | met | not measured yet, not repaired before the tree | |
+| idle and two-subband power | 15%, 35% of full load | not measured on a routed design yet | |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
-timing rest on the kit's typical-only fakeram models and are estimates.
+timing rest on the kit's typical-only fakeram models and are estimates. The clock figures come
+from placement parasitics after the tree and are estimates until flat timing has run on the
+routed levels (`make check-flat-timing`).
+
+The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um.
+
+Mutation testing kills 30 of 30 tile mutants and 27 of 30 top mutants. The three top survivors
+change nothing at the ports: the reset term and one test enable of the tile clock gates, and an
+early select in the collector. A bench check on the tiles' clock pins caught the first two, but
+a bench may not look inside the design, so they stay as survivors.
 
 ## Layout of the repository
 
@@ -61,10 +73,13 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: model tests, lint, benches and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
+| `.ci/run` | the test command: model tests, lint, benches, coverage and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
 | `make bench` | both benches through `signoff run --only lock,design,bench` |
+| `make flow` | the tile to GDS, its views one corner per session, then the top to GDS |
 | `make tile-place`, `make tile-abstract`, `make top-place` | the flow by level and stage, into `build/flow/` |
+| `make top-sources` | writes the top's supply feed points (signoff/sch_top.sources.toml) from its floorplan |
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | our own floorplan and scan check of the placed levels |
 | `make check-own`, `make check-own-bad` | our own checks on the build, and each of them failing on its bad input |
-| `make signoff` | the full sign-off of both levels |
+| `make check-flat-timing`, `make check-power` | flat timing of both levels and the power ratios, on the outputs of the `signoff` runs |
+| `make signoff` | the whole flow, then `signoff` on both levels and our own checks |
