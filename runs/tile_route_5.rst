@@ -46,8 +46,8 @@ Utilization and global routing
    * - stage
      - area (um2)
      - utilization
-   * - floorplan, synthesized netlist
-     - 2,842
+   * - floorplan, synthesized netlist (core 4,752 um2)
+     - 2,770
      - 58%
    * - after the scan swap
      - 3,103
