@@ -88,13 +88,13 @@ SerDes notch hatched).
 
    * - tile-route-5
      - sch_tile
-     - detailed routing
-     - 0 at global route (worst +16.1)
+     - GDS and sign-off (SIGNOFF FAIL: structure, electrical, record)
+     - +15.8 at sign-off
      - 0
-     - met after repair (350 hold buffers after the tree, 22 at global route)
+     - +5.8 at FF, sign-off
      - 0 (global route)
-     - see tile_route_5.rst
-     - 3,252 (68% of the core)
+     - 0 (router and the kit's deck)
+     - 3,230 (68.4% of the core)
      - tile_route_5.rst
 
    * - top-route-1
@@ -107,6 +107,20 @@ SerDes notch hatched).
      - 40 unreached ``rec_*`` pins
      - 44,633 including the tiles' abstracts
      - top_route_1.rst
+
+   * - top-route-2
+     - sch_top
+     - detailed routing, third pass when the session ended
+     - as top-route-1
+     - 0
+     - as top-route-1
+     - 0 (global route)
+     - 4,165 after the first pass, 390 after the second
+     - as top-route-1
+     - top_route_1.rst
+
+RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
+the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 
 Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_place_2.png (run
 tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing).

@@ -77,10 +77,19 @@ Detailed routing
    * - 2
      - 1,767
      - 53
+   * - 3
+     - 43
+     - 35
+   * - 4 to 7
+     - 7, 5, 3, 3
+     - 20
+   * - 8
+     - 0
+     - 1
 
-The markers fall with every pass, but each of the first three passes took close to an hour on
-seven threads, which is what keeps the tile from GDS within a working session. The first pass
-ended with these markers:
+The first three passes took close to an hour each on seven threads, so detailed routing took
+3 hours 40 minutes in all. Antenna checks found no violation. The first pass ended with these
+markers:
 
 ::
 
@@ -91,3 +100,41 @@ ended with these markers:
    Recheck              7   1145      0    815      0    354      0     80      0      6
    Short                0    520     27    220     14    296     25     88      1     14
    eolKeepOut           0   2064      0    312      0    581      0     99      0      3
+
+Sign-off
+--------
+
+``signoff run signoff/sch_tile.toml`` on the routed tile, with views written from ``6_final``
+one corner per session, ended SIGNOFF FAIL with 25 checks passed and three failed:
+
+- ``structure``: seven constant outputs (``sel_data`` bits 4:0, 30 and 31) and eight unread
+  inputs (``bc_data`` bits 57:53 and 63:61), which the interface defines that way. They are now
+  listed under ``[[allow]]`` with their reasons.
+- ``electrical``: ``scan_out[0]`` to ``scan_out[2]`` are driven straight by the last flop of their
+  chain. The chains are stitched after the flow has buffered its ports, so the stitch has to add
+  the output buffer. This stays in signoff/pending until the next tile run.
+- ``record``: runs/signoff.csv had no row yet. The second run wrote it (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func SS
+     - +15.8 ps
+   * - hold slack, worst (func FF)
+     - +5.8 ps
+   * - clock latency, skew, port skew (SS)
+     - 215.5 ps, 49.1 ps, 19.4 ps
+   * - clock slew
+     - 37.1 ps
+   * - static IR drop (limit 0.4%)
+     - 0.28% (1.93 mV)
+   * - power of the ``workload`` run
+     - 3.38 mW (clock 1.57 mW)
+   * - DRC (the kit's deck), LVS
+     - 0 violations, pass
+   * - cells, cell area, utilization
+     - 19,676 placed, 3,230 um2, 68.4%
+
+The tile's internal latency of 215.5 ps is within the 230 ps planned.

@@ -56,6 +56,10 @@ horizontal edge, 0.4 um long on M5 and abutting the notch's routing obstruction,
 were not on the M5 tracks. The pins now lie on the tracks and reach 1.08 um down from the edge
 (flow/sch_top/pins.tcl); run top-route-2 repeats the run from pin placement.
 
+Run top-route-2 repeated the run from pin placement with the pins on the tracks. Its first pass
+ended with 4,165 markers and no connectivity error, and the second with 390. It was still in its
+third pass when the session ended, so its figures stop there.
+
 What was not run
 ----------------
 

@@ -6,24 +6,27 @@ each subband whose beams can be served together, and sends one result word per s
 beam-weight block. It is one ASAP7 macro at 900 MHz: eight hardened subband tiles (`sch_tile`) and
 a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul SerDes.
 
-![Top level after placement](runs/sch_top_place.png)
+![Tile after global routing](runs/sch_tile_grt_5.png)
 
-The top after detailed placement (run trial-place): tiles outlined, SRAMs in the hub strip, the
-SerDes notch hatched at the upper right.
+The tile after global routing (run tile-route-5): standard cells blue, clock gates red and drawn
+enlarged. The top after placement is in runs/sch_top_place.png.
 
-**Status: not signed off.** Both levels run through the clock tree and global routing at full
-size and 1.111 ns with setup and hold met on placement and global-route parasitics. The tile's
-detailed routing converges but slowly (runs/tile_route_5.rst), and the top's first detailed route
-stopped on unreached record-stream pins (runs/top_route_1.rst). GDS, hand-off views from the
-routed tile, the full `signoff` runs, flat timing, IR drop and the power ratios are still open.
-The RTL is not frozen yet.
+**Status: not signed off.** The tile is routed to GDS with no DRC marker, and its `signoff` run
+passes 25 checks and fails two: `structure`, whose constant outputs and unread inputs are now
+listed with their reasons, and `electrical`, where three scan outputs have no port buffer
+(signoff/pending). The top runs through the clock tree and global routing with setup and hold met
+on placement parasitics. Its detailed routing was still running at the end of the session (run
+top-route-2), so the top's GDS and `signoff` run, flat timing and the power ratios are open.
+
+**RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
+report, a review row or a failing test.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met after global routing (tile, worst +16 ps) and after the clock tree (top, worst +3.5 ps), estimates from placement and global-route parasitics | tile-route-5, top-route-1 |
-| hold at SS and FF | met | met after repair with a 10 ps margin at both levels, same parasitics | tile-route-5, top-route-1 |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +15.8 ps at sign-off; top: met after the clock tree on placement parasitics (worst +3.5 ps) | tile-route-5 sign-off, top-route-1 |
+| hold at SS and FF | met | tile: +5.8 ps at sign-off (FF); top: +6.7 ps after repair on placement parasitics | tile-route-5 sign-off, top-route-1 |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
@@ -31,11 +34,11 @@ The RTL is not frozen yet.
 | SLVT share per level | 25% | 0% at both levels | `make check-vt-share`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
 | scan shift through every chain | all chains | 8 chains, 33,049 flops, all shift | `make check-scan-shift-top`, same databases |
-| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68% after the tree and its repair) | tile-route-5 |
+| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.4% routed) | tile-route-5 |
 | channels between tiles | 12 um | at most 12 um | top-route-1 |
-| skew over both levels | 100 ps | about 134 ps over the top's own flops, 47 ps inside a tile, estimate, missed | top-route-1, tile-route-5 |
-| insertion delay from `clk_core` | 595 ps | about 697 ps, estimate, missed | top-route-1 |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | not measured yet | |
+| skew over both levels | 100 ps | inside a tile 49.1 ps at sign-off; over the top's own flops about 134 ps, estimate, missed | tile-route-5 sign-off, top-route-1 |
+| insertion delay from `clk_core` | 595 ps | tile pin to register 215.5 ps at sign-off; over both levels about 697 ps, estimate, missed | tile-route-5 sign-off, top-route-1 |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top not measured yet | tile-route-5 sign-off |
 | idle and two-subband power | 15%, 35% of full load | not measured on a routed design yet | |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
@@ -44,6 +47,8 @@ from placement parasitics after the tree and are estimates until flat timing has
 routed levels (`make check-flat-timing`).
 
 The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um.
+
+DRC and LVS of the tile pass with no marker (tile-route-5 sign-off).
 
 Mutation testing kills 30 of 30 tile mutants and 27 of 30 top mutants. The three top survivors
 change nothing at the ports: the reset term and one test enable of the tile clock gates, and an
