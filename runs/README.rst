@@ -88,7 +88,7 @@ SerDes notch hatched).
 
    * - tile-route-5
      - sch_tile
-     - GDS and sign-off (SIGNOFF FAIL: structure, electrical, record)
+     - GDS and sign-off (SIGNOFF OPEN: electrical pending)
      - +15.8 at sign-off
      - 0
      - +5.8 at FF, sign-off

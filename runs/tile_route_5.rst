@@ -115,6 +115,9 @@ one corner per session, ended SIGNOFF FAIL with 25 checks passed and three faile
   the output buffer. This stays in signoff/pending until the next tile run.
 - ``record``: runs/signoff.csv had no row yet. The second run wrote it (``--record``).
 
+The second run, with the ``[[allow]]`` entries and the pending row, ended SIGNOFF OPEN with 26
+checks passed and ``electrical`` open (runs/sch_tile_signoff.txt).
+
 .. list-table::
    :header-rows: 1
 

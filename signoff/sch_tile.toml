@@ -39,3 +39,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["sel_data[0]", "sel_data[1]", "sel_data[2]", "sel_data[3]", "sel_data[4]", "sel_data[30]", "sel_data[31]"]
+reason = "bits 4:0 of a result word are 0 by format, and bits 31 and 30 (last word, empty set) are set by the top's drain, so the tile drives them 0"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_data[53]", "bc_data[54]", "bc_data[55]", "bc_data[56]", "bc_data[57]", "bc_data[61]", "bc_data[62]", "bc_data[63]"]
+reason = "a tile numbers its users by arrival order, so the record's user field (57:53) is not read, and bits 63:61 are 0 in every broadcast word"

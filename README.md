@@ -12,9 +12,8 @@ The tile after global routing (run tile-route-5): standard cells blue, clock gat
 enlarged. The top after placement is in runs/sch_top_place.png.
 
 **Status: not signed off.** The tile is routed to GDS with no DRC marker, and its `signoff` run
-passes 25 checks and fails two: `structure`, whose constant outputs and unread inputs are now
-listed with their reasons, and `electrical`, where three scan outputs have no port buffer
-(signoff/pending). The top runs through the clock tree and global routing with setup and hold met
+gives SIGNOFF OPEN: 26 checks pass and `electrical` fails on three scan outputs without a port
+buffer, which stands in signoff/pending (runs/sch_tile_signoff.txt). The top runs through the clock tree and global routing with setup and hold met
 on placement parasitics. Its detailed routing was still running at the end of the session (run
 top-route-2), so the top's GDS and `signoff` run, flat timing and the power ratios are open.
 
