@@ -123,4 +123,5 @@ RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 
 Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_place_2.png (run
-tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing).
+tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing), sch_top_cts_2.png (run
+top-route-2 after the clock tree, with the tile gates at the tiles' clock pins).
