@@ -110,12 +110,12 @@ SerDes notch hatched).
 
    * - top-route-2
      - sch_top
-     - detailed routing, third pass when the session ended
+     - GDS; timing sign-off only (hold -2.7 ps at 4 endpoints, clock slew on one bus branch)
      - as top-route-1
      - 0
      - as top-route-1
      - 0 (global route)
-     - 4,165 after the first pass, 390 after the second
+     - 0 router markers after five passes
      - as top-route-1
      - top_route_1.rst
 

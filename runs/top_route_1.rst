@@ -56,11 +56,32 @@ horizontal edge, 0.4 um long on M5 and abutting the notch's routing obstruction,
 were not on the M5 tracks. The pins now lie on the tracks and reach 1.08 um down from the edge
 (flow/sch_top/pins.tcl); run top-route-2 repeats the run from pin placement.
 
-Run top-route-2 repeated the run from pin placement with the pins on the tracks. Its first pass
-ended with 4,165 markers and no connectivity error, and the second with 390. It was still in its
-third pass when the session ended, so its figures stop there.
+Run top-route-2 repeated the run from pin placement with the pins on the tracks. Every pin was
+reached, and detailed routing converged in five passes (4,165, 390, 164, 2 and 0 markers) in
+1 hour 26 minutes on six threads. Fill, the final report and the GDS merge with the tile's GDS
+followed (6_final.gds). A call of ``make top-finish`` after the tile's views had been rewritten
+from the routed tile started the top again from synthesis, since the views are inputs of every
+stage; it was stopped, and the finishing stages were run on their own (``do-finish``,
+``do-gds``). The top therefore still stands on the views from the tile's clock tree stage and
+must be rebuilt on the final views before its sign-off.
+
+Timing sign-off of top-route-2
+------------------------------
+
+``signoff run signoff/sch_top.toml --only timing`` on the routed top, with the tile timed by its
+views from the clock tree stage (runs/sch_top_timing_signoff.txt), passed setup in every mode and
+corner and failed three checks:
+
+- ``slack``: hold misses by at most 2.7 ps at four endpoints, ``u_tile5/sel_done`` to
+  ``u_collector/held[5]`` at FF and ``scan_in[0]`` to ``u_rec_ingress/presence[170]`` at SS.
+- ``clocks``: clock slew of up to 209 ps at TT (limit 60 ps) on 39 flops of the third bus branch
+  (``gen_branch[2].u_bus_stage``), whose gated clock net the tree left without enough buffers.
+- ``electrical``: two input pins of the same branch stage at 0.346 and 0.321 ns of slew (limit
+  0.32 ns).
+
+These are the first items for the top's next run, together with the final tile views.
 
 What was not run
 ----------------
 
-Fill, GDS, the top's sign-off, flat timing, IR drop and power.
+The top's sign-off, flat timing, IR drop and power on the routed top.

@@ -13,9 +13,12 @@ enlarged. The top after placement is in runs/sch_top_place.png.
 
 **Status: not signed off.** The tile is routed to GDS with no DRC marker, and its `signoff` run
 gives SIGNOFF OPEN: 26 checks pass and `electrical` fails on three scan outputs without a port
-buffer, which stands in signoff/pending (runs/sch_tile_signoff.txt). The top runs through the clock tree and global routing with setup and hold met
-on placement parasitics. Its detailed routing was still running at the end of the session (run
-top-route-2), so the top's GDS and `signoff` run, flat timing and the power ratios are open.
+buffer, which stands in signoff/pending (runs/sch_tile_signoff.txt). The top is routed with no
+router marker (run top-route-2), on tile views written from the tile's clock tree stage. Its
+timing sign-off passes setup everywhere and misses hold by at most 2.7 ps at four endpoints, and
+one bus branch's gated clock has too much slew (runs/sch_top_timing_signoff.txt). The top's full
+`signoff` run, flat timing over both levels and the power ratios on routed netlists have not run
+yet.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
