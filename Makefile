@@ -66,6 +66,33 @@ tile-abstract:
 			RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done
 
+# ECO on the routed tile (variant eco): output buffers on the scan outputs, see
+# flow/sch_tile/eco_port_buffers.tcl. Not part of make flow: its one run stopped in the router's
+# third pass (DRT-1231, runs/tile_route_5.rst). The flow's final report and GDS stages would then
+# run on it. ORFS's run target pipes the log through tee, so the result file is the test.
+ECO_RESULTS = $(BUILD)/flow/sch_tile/results/asap7/sch_tile/eco
+.PHONY: tile-eco
+tile-eco:
+	rm -rf $(ECO_RESULTS)
+	$(call ORFS,sch_tile) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/eco_port_buffers.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "tile-eco: no 6_1_fill.odb was written"; exit 1; }
+	$(call ORFS,sch_tile) FLOW_VARIANT=eco do-6_report do-gds
+	test -f $(ECO_RESULTS)/6_final.gds || { echo "tile-eco: no 6_final.gds was written"; exit 1; }
+
+# A clock tree experiment on the placed top (flow/sch_top/cts_experiment.tcl): the flow's clock
+# hooks around clock_tree_synthesis with CTS_EXPERIMENT_ARGS, no repair, arrivals summed up.
+CTS_EXPERIMENT ?= stock
+CTS_EXPERIMENT_ARGS ?= -sink_clustering_enable -repair_clock_nets
+.PHONY: top-cts-experiment
+top-cts-experiment:
+	mkdir -p $(BUILD)/checks
+	rm -f $(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt
+	$(call ORFS,sch_top) CTS_EXPERIMENT_ARGS="$(CTS_EXPERIMENT_ARGS)" \
+		CTS_EXPERIMENT_OUT=$(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_top/cts_experiment.tcl RUN_LOG_NAME_STEM=cts_experiment_$(CTS_EXPERIMENT) run
+	python3 scripts/clock_arrivals.py --tile-lib $(call RESULTS,sch_tile)/sch_tile_slow.lib $(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt
+
 # The top's supply feed points for sign-off, from its floorplan. The file is committed.
 .PHONY: top-sources
 top-sources:

@@ -48,3 +48,8 @@ export POST_CTS_TCL = $(SCH_FLOW)/sch_top/cts_post.tcl
 # converged at 0.41.
 export PLACE_DENSITY_LB_ADDON =
 export PLACE_DENSITY = 0.45
+
+# HOLD
+# Sign-off of run top-route-2 missed hold by up to 2.7 ps at four endpoints with the flow's
+# 10 ps margin, and flat timing reads hold inside a level a few ps worse than alone.
+export HOLD_SLACK_MARGIN = 20

@@ -17,3 +17,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::sram_clock_pins] != 4} {
   error "expected four SRAMs, found [llength $::sram_clock_pins]"
 }
+
+# TILE CLOCK GATES
+# The tiles' gates leave clk_core too: they get a trunk of their own after the tree is built
+# (clock_trunk.tcl).
+source $::env(SCH_FLOW)/sch_top/clock_trunk.tcl
+trunk_detach

@@ -1,8 +1,17 @@
 source $::env(SCH_FLOW)/sch_top/geometry.tcl
 
-# CLOCK, RESET, SCAN AND TEST
+# CLOCK
+# On the west edge at the middle of the main channel, where the tiles' clock trunk starts
+# (clock_trunk.tcl), centred on an M4 track.
+set m4_offset 0.012
+set m4_pitch 0.048
+set main_channel_y [expr {($row_y(1) + $tile_height + $row_y(2)) / 2.0}]
+set clock_y [expr {$m4_offset + round(($main_channel_y - $m4_offset) / $m4_pitch) * $m4_pitch}]
+place_pin -pin_name clk_core -layer M4 -pin_size {0.084 0.024} -location [list 0.042 $clock_y]
+
+# RESET, SCAN AND TEST
 set_io_pin_constraint -region left:* \
-  -pin_names [get_ports {clk_core rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+  -pin_names [get_ports {rst_n scan_en test_mode scan_in[*] scan_out[*]}]
 
 # RESULT STREAM
 # On the south edge, under the hub strip and the result banks.
