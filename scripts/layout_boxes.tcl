@@ -25,6 +25,8 @@ foreach inst [$block getInsts] {
     set kind tap
   } elseif {[string match ICG* [$master getName]]} {
     set kind gate
+  } elseif {[string match *clk_trunk* [$inst getName]]} {
+    set kind trunk
   }
   set box [$inst getBBox]
   puts $out "$kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"

@@ -10,8 +10,9 @@ STYLE = {
     "cell": (0x6f93c4, 0x6f93c4, 0),
     "tap": (0xb0b0b0, 0xb0b0b0, 0),
     "gate": (0xd02020, 0xd02020, 0),
+    "trunk": (0x1a9a2a, 0x1a9a2a, 0),
 }
-ORDER = ["die", "blockage", "block", "cell", "tap", "sram", "gate"]
+ORDER = ["die", "blockage", "block", "cell", "tap", "sram", "gate", "trunk"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -23,7 +24,7 @@ with open(boxes) as source:
         kind, *numbers = line.split()
         x0, y0, x1, y1 = (float(value) for value in numbers)
         shape = pya.DBox(x0, y0, x1, y1)
-        if kind == "gate":
+        if kind in ("gate", "trunk"):
             shape = shape.enlarged(0.6, 0.6)
         top.shapes(layers[kind]).insert(shape)
 

@@ -93,7 +93,7 @@ global_connect
 
 # Run 1 of this stage stopped in the router's third pass on a pin without an access point
 # (DRT-1231), on a net that the ECO did not touch. That net's wires are routed again too.
-foreach name {u_pair_eval/u_mult_i1/u_csa_3/g_bit\[13\].u_fa/_2_} {
+foreach name [list {u_pair_eval/u_mult_i1/u_csa_3/g_bit\[13\].u_fa/_2_}] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no instance $name"

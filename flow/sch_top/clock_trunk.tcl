@@ -59,6 +59,7 @@ proc trunk_buffer {name master x y input} {
   [$inst findITerm Y] connect $output
   $inst setLocation [trunk_um $x] [trunk_um $y]
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
   lappend ::trunk_cells $name
   return $output
 }
@@ -146,7 +147,20 @@ proc trunk_pad {load_pin name} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $load_pin] \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name $name -net_name ${name}_net
-  lappend ::trunk_cells $name
+  trunk_keep_driver [get_pins $load_pin]
+}
+
+# The buffer that insert_buffer put in front of a pin: it lands in the pin's hierarchy with a
+# number appended to its name, so it is found from the pin and kept from repair.
+proc trunk_keep_driver {pin} {
+  set term [sta::sta_to_db_pin $pin]
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "no driver in front of [get_full_name $pin] after insert_buffer"
+  }
+  set inst [$driver getInst]
+  $inst setDoNotTouch 1
+  lappend ::trunk_cells [$inst getName]
 }
 
 proc trunk_top_median {} {
@@ -214,9 +228,6 @@ proc trunk_balance {} {
     set median [trunk_top_median]
     utl::info FLW 921 [format "Trunk, gate round %d: top registers' median %.1f ps, tile pins %s ps." \
       $round $median [join [lmap a $arrivals {format %.1f $a}] " "]]
-  }
-  foreach name $::trunk_cells {
-    set_dont_touch [get_cells $name]
   }
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
   utl::info FLW 922 [format "Tile clock trunk: %d cells, %d pads in front of the top's tree; tile pins %.1f to %.1f ps, target %.1f ps." \
@@ -397,7 +408,7 @@ proc trunk_pad_early_leaves {window} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
           -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
           -buffer_name $name -net_name ${name}_net
-        lappend ::trunk_cells $name
+        trunk_keep_driver $input
         incr padded
       }
     }
@@ -406,8 +417,5 @@ proc trunk_pad_early_leaves {window} {
     if {!$padded} {
       break
     }
-  }
-  foreach name $::trunk_cells {
-    set_dont_touch [get_cells $name]
   }
 }
