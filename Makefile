@@ -60,16 +60,17 @@ place: tile-place top-place
 # The tile's views: one session per corner, read with the constraints that leave the clock
 # port without a driving cell. ABSTRACT_SOURCE = 3_place serves an early look at the top.
 ABSTRACT_SOURCE ?= 6_final
+TILE_VARIANT ?= eco
 tile-abstract:
 	for corner in WC TC BC; do \
-		$(call ORFS,sch_tile) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+		$(call ORFS,sch_tile) FLOW_VARIANT=$(TILE_VARIANT) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 			RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done
 
 # ECO on the routed tile (variant eco): output buffers on the scan outputs, see
-# flow/sch_tile/eco_port_buffers.tcl. Not part of make flow: its one run stopped in the router's
-# third pass (DRT-1231, runs/tile_route_5.rst). The flow's final report and GDS stages would then
-# run on it. ORFS's run target pipes the log through tee, so the result file is the test.
+# flow/sch_tile/eco_port_buffers.tcl. The flow's final report and GDS stages then run on it, and
+# the tile's views, sign-off and the top take the eco variant. ORFS's run target pipes the log
+# through tee, so the result file is the test.
 ECO_RESULTS = $(BUILD)/flow/sch_tile/results/asap7/sch_tile/eco
 .PHONY: tile-eco
 tile-eco:
@@ -91,7 +92,7 @@ top-cts-experiment:
 	$(call ORFS,sch_top) CTS_EXPERIMENT_ARGS="$(CTS_EXPERIMENT_ARGS)" \
 		CTS_EXPERIMENT_OUT=$(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_top/cts_experiment.tcl RUN_LOG_NAME_STEM=cts_experiment_$(CTS_EXPERIMENT) run
-	python3 scripts/clock_arrivals.py --tile-lib $(call RESULTS,sch_tile)/sch_tile_slow.lib $(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt
+	python3 scripts/clock_arrivals.py --tile-lib $(ECO_RESULTS)/sch_tile_slow.lib $(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt
 
 # The top's supply feed points for sign-off, from its floorplan. The file is committed.
 .PHONY: top-sources
@@ -105,6 +106,7 @@ top-sources:
 flow: top
 tile:
 	$(call ORFS,sch_tile) finish
+	$(MAKE) tile-eco
 	$(MAKE) tile-abstract
 top: tile
 	$(call ORFS,sch_top) finish
@@ -128,7 +130,7 @@ check-floorplan-tile:
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan-top:
 	LEVEL=sch_top CONFIG=flow/sch_top/config.mk ODB=$(call RESULTS,sch_top)/3_place.odb \
-		TILE_LEF=$(call RESULTS,sch_tile)/sch_tile.lef \
+		TILE_LEF=$(ECO_RESULTS)/sch_tile.lef \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
 ci:
@@ -147,7 +149,9 @@ clean:
 .PHONY: check-own check-own-bad check-four-state check-clock-gating check-vt-share check-scan-shift \
 	check-scan-shift-top
 LEVEL_STAGE ?= 3_place
-LEVEL_DATABASES = $(call RESULTS,sch_tile)/$(LEVEL_STAGE).odb $(call RESULTS,sch_top)/$(LEVEL_STAGE).odb
+# The tile's routed database is the ECO stage's.
+TILE_STAGE_RESULTS = $(if $(filter 6_final,$(LEVEL_STAGE)),$(ECO_RESULTS),$(call RESULTS,sch_tile))
+LEVEL_DATABASES = $(TILE_STAGE_RESULTS)/$(LEVEL_STAGE).odb $(call RESULTS,sch_top)/$(LEVEL_STAGE).odb
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) timeout 900 openroad -no_splash -exit
 
 check-own: check-four-state check-clock-gating check-vt-share check-scan-shift
@@ -179,7 +183,7 @@ check-own-bad:
 	$(call expect_failure,FAIL clock_gating_ungated gated share 25.0% is under 90%,\
 		INPUTS=tests/cases/clock_gating_ungated.v $(OPENROAD_CHECK) scripts/clock_gating.tcl)
 	$(call expect_failure,is under 99.9%,\
-		LIMIT=99.9 INPUTS=$(call RESULTS,sch_tile)/$(LEVEL_STAGE).odb $(OPENROAD_CHECK) scripts/clock_gating.tcl)
+		LIMIT=99.9 INPUTS=$(TILE_STAGE_RESULTS)/$(LEVEL_STAGE).odb $(OPENROAD_CHECK) scripts/clock_gating.tcl)
 	$(call expect_failure,FAIL vt_share_slvt SLVT share 75.0% is over 25%,\
 		INPUTS=tests/cases/vt_share_slvt.v $(OPENROAD_CHECK) scripts/vt_share.tcl)
 	$(call expect_failure,FAIL chain 1: the pattern does not arrive,\

@@ -63,25 +63,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $pin connect $previous
     }
   } else {
-    # The flow buffers the ports at the floorplan, before the chains exist, so the output gets
-    # its buffer here, at the port (sign-off of run tile-route-5, electrical: scan_out[0] to
-    # scan_out[2] were driven straight by the last flop). Detailed placement legalises it.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie [$port getNet]
     $port disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
-      "scan_out_buffer_$chain"]
-    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
-    $port connect $port_net
-    set box [$port getBBox]
-    set core [$block getCoreArea]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    $buffer setLocation \
-      [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
-      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $row_height)}]
-    $buffer setPlacementStatus PLACED
+    $port connect $previous
     if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
       odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
       odb::dbNet_destroy $tie

@@ -8,9 +8,9 @@
 # writes 6_1_fill.odb and .sdc of the eco variant, whose final report and GDS the flow's own
 # targets then make. Every other cell stays where it was.
 #
-# This stage serves run tile-route-5's database only: from that run on, the stitch itself
-# buffers the scan outputs (flow/common/scan_stitch.tcl), and on such a database this script
-# stops, having nothing to do. It is not part of make flow.
+# Buffering the outputs in the stitch itself (flow/common/scan_stitch.tcl) would make this stage
+# unnecessary, but changes the tile from global placement on; that waits for the next full run
+# of the tile.
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 

@@ -45,6 +45,20 @@ proc trunk_detach {} {
   }
 }
 
+# A cell marked do-not-touch is left alone by global_connect too, so its supply pins are joined
+# here (sign-off of run top-route-3, grid: the six trunk buffers' VDD and VSS on no net).
+proc trunk_connect_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach term [$inst getITerms] {
+    set kind [$term getSigType]
+    if {$kind eq "POWER"} {
+      $term connect [$block findNet VDD]
+    } elseif {$kind eq "GROUND"} {
+      $term connect [$block findNet VSS]
+    }
+  }
+}
+
 proc trunk_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -59,6 +73,7 @@ proc trunk_buffer {name master x y input} {
   [$inst findITerm Y] connect $output
   $inst setLocation [trunk_um $x] [trunk_um $y]
   $inst setPlacementStatus PLACED
+  trunk_connect_supplies $inst
   $inst setDoNotTouch 1
   lappend ::trunk_cells $name
   return $output
@@ -159,6 +174,7 @@ proc trunk_keep_driver {pin} {
     error "no driver in front of [get_full_name $pin] after insert_buffer"
   }
   set inst [$driver getInst]
+  trunk_connect_supplies $inst
   $inst setDoNotTouch 1
   lappend ::trunk_cells [$inst getName]
 }

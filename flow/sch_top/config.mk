@@ -12,7 +12,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/sch_top/func.sdc
 # reader would refuse the NUM_USERS override on a Liberty cell. Its LEF and its views per
 # corner come from the tile's build. The SRAMs have a typical view only.
 export SYNTH_BLACKBOXES = sch_tile
-export TILE_RESULTS = $(PROJECT_ROOT)/build/flow/sch_tile/results/asap7/sch_tile/base
+export TILE_RESULTS = $(PROJECT_ROOT)/build/flow/sch_tile/results/asap7/sch_tile/eco
 export TILE_LEF = $(TILE_RESULTS)/sch_tile.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -53,3 +53,8 @@ export PLACE_DENSITY = 0.45
 # Sign-off of run top-route-2 missed hold by up to 2.7 ps at four endpoints with the flow's
 # 10 ps margin, and flat timing reads hold inside a level a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 20
+
+# SLEW
+# Sign-off of run top-route-3 found seven pins over the 320 ps slew limit at SS (up to 432 ps)
+# that the flow's repair, on its estimated parasitics, had left: repair to 70% of the limit.
+export SLEW_MARGIN = 30
