@@ -18,15 +18,19 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # pdngen's default via arrays break the V6 and V8 spacing rules: cuts go at the pitches
-# that pass the kit's deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# that pass the kit's deck. A stack's pads on the layers between take the whole crossing, and
+# under a 1.6 um strap that broke the M6 and M7 maximum width (640 nm) and left V7 without its
+# end enclosure (sign-off of run top-route-3, drc: M6.W.2, M7.W.2, V7.M7.EN.1): each array keeps
+# to four rows and four columns of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # The tile's supply pins are its M6 straps, reached from the M9 straps by via stacks.
 define_pdn_grid -name tiles -macro -cells sch_tile -voltage_domains CORE \
   -orient {R0 MX} -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.078
+# The stack's V8 cuts need 0.097 um of pitch (V8.S.1-2 at 0.078 in run top-route-3).
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # SRAMS
 # The SRAM supply pins run along M4, under the core grid's M5 straps.
