@@ -112,7 +112,7 @@ one corner per session, ended SIGNOFF FAIL with 25 checks passed and three faile
   listed under ``[[allow]]`` with their reasons.
 - ``electrical``: ``scan_out[0]`` to ``scan_out[2]`` are driven straight by the last flop of their
   chain. The chains are stitched after the flow has buffered its ports, so the stitch has to add
-  the output buffer. This stays in signoff/pending until the next tile run.
+  the output buffer. It stood in signoff/pending until the ECO below closed it.
 - ``record``: runs/signoff.csv had no row yet. The second run wrote it (``--record``).
 
 The second run, with the ``[[allow]]`` entries and the pending row, ended SIGNOFF OPEN with 26
@@ -141,3 +141,50 @@ checks passed and ``electrical`` open (runs/sch_tile_signoff.txt).
      - 19,676 placed, 3,230 um2, 68.4%
 
 The tile's internal latency of 215.5 ps is within the 230 ps planned.
+
+ECO: output buffers on the scan outputs
+---------------------------------------
+
+The open item of the sign-off above was closed by an ECO on the routed database rather than a
+new run of the tile, since the stitch change moves every cell from global placement on.
+``make tile-eco`` (flow/sch_tile/eco_port_buffers.tcl) reads ``6_final`` of the base variant,
+puts a BUFx2 between each of ``scan_out[0]`` to ``scan_out[2]`` and the last flop of its chain,
+next to the port, legalizes only those three cells (the others locked), routes the changed nets
+incrementally, places the fillers again and writes ``6_1_fill`` of the variant ``eco``; the
+flow's final report and GDS stages then run on it, and the views are written from it one corner
+per session (``make tile-abstract``).
+
+The router took the whole block again from the guides. Its first run stopped after 50 minutes,
+in its third pass, on a pin without an access point (DRT-1231) on a net the ECO had not touched
+(``u_pair_eval/u_mult_i1/u_csa_3/g_bit[13].u_fa/_2_``). The second run also reroutes that
+cell's nets and converged in seven passes (819, 758, 758, 17, 2, 2 and 0 markers), in 2 hours 5
+minutes on eight threads beside the top's run; antenna check clean. The buffers stand at
+(9.45, 55.89), (6.43, 56.70) and (4.64, 56.43) um, by the ports on the north edge. The LEF
+abstract is unchanged from the base variant's.
+
+``signoff run signoff/sch_tile.toml`` on the ECO's layout: **SIGNOFF PASS**, 28 checks passed,
+``electrical`` now 13 of 13 (runs/sch_tile_signoff.txt, runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-route-5 with the ECO
+   * - setup slack, func SS
+     - +15.6 ps
+   * - hold slack, worst (func FF)
+     - +4.7 ps
+   * - clock latency, skew, port skew (SS)
+     - 216.0 ps, 50.5 ps, 20.5 ps
+   * - clock slew
+     - 37.0 ps
+   * - static IR drop (limit 0.4%)
+     - 0.28% (1.93 mV)
+   * - power of the ``workload`` run
+     - 3.38 mW (clock 1.57 mW)
+   * - DRC (the kit's deck), LVS
+     - 0 violations, pass
+   * - cells, cell area, utilization
+     - 19,679 placed, 3,230 um2, 68.4%
+
+A later full run of the tile can buffer the outputs in the stitch itself and drop this stage.

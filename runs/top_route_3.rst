@@ -130,3 +130,33 @@ With the 5% late derate the latest register is at about 553 ps, within 595 ps. T
 estimates; flat timing on the routed levels (``make check-flat-timing``) measures them.
 
 Global routing had no overflow (M2 21%, M3 18%, M4 21% of the adjusted resources).
+
+Routing and sign-off of top-route-3
+-----------------------------------
+
+Detailed routing converged in four passes (4,232, 377, 150 and 0 markers), 1 hour 17 minutes on
+seven threads, with no antenna violation; fill, the final report and the GDS merge followed.
+``signoff run signoff/sch_top.toml`` on it (tile views and GDS of run tile-route-5 before its
+ECO): SIGNOFF FAIL, 21 checks passed. Setup and hold passed in every mode and corner, clock slew
+and the clock checks passed (the bus branch's 209 ps are gone), LVS passed. Failed:
+
+- ``grid`` and ``ir``: the six trunk buffers' supply pins were on no net. They are created and
+  marked do-not-touch by the tree hook, and global_connect skips such cells. The hook now joins
+  them itself, and the final report joins any left (flow/sch_top/final_report_pre.tcl).
+- ``electrical``: seven pins over the 320 ps slew limit at SS, worst 432 ps at the input buffer
+  of a tile's scan input now driven by the top's last scan flop, and 418 ps on a
+  ``u_rec_ingress`` table register's output; the flow's repair on estimated parasitics had left
+  them. The flow now repairs slew to 70% of the limit (``SLEW_MARGIN = 30``).
+- ``drc``: the grid's via stacks (305 M6.W.2, 146 M7.W.2, 96 V7.M7.EN.1 and 22,260 V8.S.1-2
+  markers in the 147 windows the deck ran on). The pads between M5 and M8 and between M6 and M9
+  took the whole 1.6 um strap crossing, past the 640 nm maximum width of M6 and M7, and the tile
+  stacks' V8 cuts stood at 78 nm pitch against 97 nm. The arrays now keep to four by four cuts
+  and the tile stacks to 0.114 um pitch (flow/sch_top/pdn.tcl).
+- ``equiv`` and ``rtl``: the scan inputs of ``u_tile0`` and ``u_tile4`` differ from the RTL,
+  since the top's chains are stitched in front of the tiles'. They are now held in the
+  functional comparison under ``[[inserted]]``; ``--only equiv`` then passed on this layout.
+- ``crossings``: 48 tile result bits (4:0 and 30) that the tile drives constant have no clock in
+  its view. They are now listed as static crossings; ``--only crossings`` then passed.
+- ``record``: no row yet (the final run writes it). ``levels`` was open because the tile was.
+
+Run top-route-4 repeats the top from synthesis with these fixes and the tile's ECO views.
