@@ -6,8 +6,8 @@ only the requirements and the plan and worked concrete cases, each looking for o
 failure across the whole design: ordinary operation, limits, errors and mode changes, and the
 budgets. Each finding was checked against the plan and the plan was fixed. Rows 9 and 10 are
 cases found later and handled the same way. Every row names the bench run, directed case or
-flow run that covers it. Runs on the routed design (insertion delay, IR drop) come with the
-routed design and have not been made yet.
+flow run that covers it. The runs on the routed design are tile-route-5 with its ECO and
+top-route-4 (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +66,9 @@ routed design and have not been made yet.
      - medium
      - Budget before derating of 260 ps trunk, 40 ps gate and 230 ps in the tile, 530 ps in all
        and 557 ps derated.
-     - skew and insertion delay script on flat timing at SS with derates. The run comes with the
-       routed design.
+     - skew and insertion delay script on flat timing at SS with derates (``make
+       check-flat-timing``): on tile-route-5 with its ECO and top-route-4, insertion 534.1 ps
+       (met), skew 131.0 ps over both levels (missed, limit 100 ps).
    * - 6
      - User 5 is present in set 1 (bank 0) and absent in set 2 (bank 1). Bank 1's word for it
        is unknown, and a tile that picks words by the subband field in the data may keep set 1's
@@ -93,8 +94,9 @@ routed design and have not been made yet.
      - medium (estimate)
      - The split moved to 0.4% in the tile and 1.6% at the top. Each bump is modelled as feed
        points under its 16 um pad, and the M8 and M9 straps are widened over the banks.
-     - ``signoff`` ir at both levels, with the bump model stated in the integration notes. The
-       run comes with the routed design.
+     - ``signoff`` ir at both levels, with the bump model stated in the integration notes: tile
+       0.28% (met); top 3.23% on VSS and 2.39% on VDD at the result banks in run top-route-4
+       (missed, pending; the straps over the banks are not widened yet).
    * - 9
      - ``sel_done`` had no clearing rule. With subband 5 switched off in set N + 1 after eight
        users in set N, a level ``sel_done`` would add set N's words to set N + 1, or, if cleared

@@ -119,9 +119,44 @@ SerDes notch hatched).
      - as top-route-1
      - top_route_1.rst
 
+   * - tile-route-5 ECO
+     - sch_tile
+     - ECO (``make tile-eco``), GDS and sign-off: **SIGNOFF PASS**
+     - +15.6 at sign-off
+     - 0
+     - +4.7 at FF, sign-off
+     - not rerun
+     - 0 (router after seven passes, the kit's deck)
+     - 3,230 (68.4% of the core)
+     - tile_route_5.rst
+
+   * - top-route-3
+     - sch_top
+     - GDS and sign-off (SIGNOFF FAIL: grid, ir, drc, electrical, equiv, rtl, crossings)
+     - setup met at sign-off
+     - 0
+     - met at sign-off (2,192 + 202 hold buffers)
+     - 0 (global route)
+     - 0 router markers after four passes; grid vias failed the kit's deck
+     - not recorded
+     - top_route_3.rst
+
+   * - top-route-4
+     - sch_top
+     - GDS and sign-off (SIGNOFF FAIL: ir only; levels, drc, lvs pass)
+     - +76.4 at sign-off; +57.4 flat over both levels
+     - 0
+     - +6.6 at sign-off; +5.3 flat (FF)
+     - 0 (global route)
+     - 0 (router after five passes, the kit's deck)
+     - 66.2% of the top's core
+     - top_route_4.rst
+
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 
 Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_place_2.png (run
 tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing), sch_top_cts_2.png (run
-top-route-2 after the clock tree, with the tile gates at the tiles' clock pins).
+top-route-2 after the clock tree, with the tile gates at the tiles' clock pins), sch_top_cts_3.png
+(run top-route-3 after the clock tree, trunk in green) and sch_top_final_4.png (run top-route-4
+routed).

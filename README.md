@@ -6,19 +6,19 @@ each subband whose beams can be served together, and sends one result word per s
 beam-weight block. It is one ASAP7 macro at 900 MHz: eight hardened subband tiles (`sch_tile`) and
 a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul SerDes.
 
-![Tile after global routing](runs/sch_tile_grt_5.png)
+![Top after routing](runs/sch_top_final_4.png)
 
-The tile after global routing (run tile-route-5): standard cells blue, clock gates red and drawn
-enlarged. The top after placement is in runs/sch_top_place.png.
+The top after routing (run top-route-4): tiles outlined, SRAMs orange, clock gates red, the
+tiles' clock trunk green, standard cells and fill blue. The tile after global routing is in
+runs/sch_tile_grt_5.png.
 
-**Status: not signed off.** The tile is routed to GDS with no DRC marker, and its `signoff` run
-gives SIGNOFF OPEN: 26 checks pass and `electrical` fails on three scan outputs without a port
-buffer, which stands in signoff/pending (runs/sch_tile_signoff.txt). The top is routed with no
-router marker (run top-route-2), on tile views written from the tile's clock tree stage. Its
-timing sign-off passes setup everywhere and misses hold by at most 2.7 ps at four endpoints, and
-one bus branch's gated clock has too much slew (runs/sch_top_timing_signoff.txt). The top's full
-`signoff` run, flat timing over both levels and the power ratios on routed netlists have not run
-yet.
+**Status: the tile is signed off, the top is not.** `signoff run signoff/sch_tile.toml` gives
+**SIGNOFF PASS** on run tile-route-5 with its ECO (`make tile-eco`, output buffers on three scan
+outputs; runs/sch_tile_signoff.txt). `signoff run signoff/sch_top.toml` on run top-route-4 gives
+SIGNOFF FAIL with 28 checks passed, `levels`, DRC and LVS among them, and one failed: static IR
+drop of 3.23% (VSS) and 2.39% (VDD) at the result banks against 1.6% (runs/sch_top_signoff.txt).
+It stands in signoff/pending; sign-off has not been run again since the row was added. Our flat
+timing of both levels meets insertion delay (534 ps) and misses skew (131 ps against 100 ps).
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -27,30 +27,29 @@ report, a review row or a failing test.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +15.8 ps at sign-off; top: met after the clock tree on placement parasitics (worst +3.5 ps) | tile-route-5 sign-off, top-route-1 |
-| hold at SS and FF | met | tile: +5.8 ps at sign-off (FF); top: +6.7 ps after repair on placement parasitics | tile-route-5 sign-off, top-route-1 |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +15.6 ps; top: +76.4 ps at sign-off; both levels flat: +57.4 ps | tile-route-5 with ECO, top-route-4, `make check-flat-timing` |
+| hold at SS and FF | met | tile +4.7 ps, top +6.6 ps at sign-off; flat +5.3 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
 | flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating` on the placed tile-route-5 and top-route-1 |
 | SLVT share per level | 25% | 0% at both levels | `make check-vt-share`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
-| scan shift through every chain | all chains | 8 chains, 33,049 flops, all shift | `make check-scan-shift-top`, same databases |
+| scan shift through every chain | all chains | 8 chains, 33,049 flops, all shift | `make check-scan-shift-top`, placed databases; not run on the routed levels |
 | tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.4% routed) | tile-route-5 |
-| channels between tiles | 12 um | at most 12 um | top-route-1 |
-| skew over both levels | 100 ps | inside a tile 49.1 ps at sign-off; over the top's own flops about 134 ps, estimate, missed | tile-route-5 sign-off, top-route-1 |
-| insertion delay from `clk_core` | 595 ps | tile pin to register 215.5 ps at sign-off; over both levels about 697 ps, estimate, missed | tile-route-5 sign-off, top-route-1 |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top not measured yet | tile-route-5 sign-off |
-| idle and two-subband power | 15%, 35% of full load | not measured on a routed design yet | |
+| channels between tiles | 12 um | at most 12 um | top-route-4 |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 534.1 ps, met | `make check-flat-timing` on tile-route-5 with ECO and top-route-4 |
+| skew over all registers of both levels | 100 ps | 131.0 ps, missed | same |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top 3.23% VSS, 2.39% VDD, missed | sign-off of both levels |
+| idle and two-subband power | 15%, 35% of full load | see runs/top_route_4.rst | `make check-power` |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
-timing rest on the kit's typical-only fakeram models and are estimates. The clock figures come
-from placement parasitics after the tree and are estimates until flat timing has run on the
-routed levels (`make check-flat-timing`).
+timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
+flow stages (runs/) come from placement parasitics and are estimates; those above from flat
+timing use each level's extracted parasitics.
 
-The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um.
-
-DRC and LVS of the tile pass with no marker (tile-route-5 sign-off).
+The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um;
+the top's core is 66.2% used after routing (top-route-4 sign-off).
 
 Mutation testing kills 30 of 30 tile mutants and 27 of 30 top mutants. The three top survivors
 change nothing at the ports: the reset term and one test enable of the tile clock gates, and an
@@ -82,7 +81,8 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 |---|---|
 | `.ci/run` | the test command: model tests, lint, benches, coverage and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
 | `make bench` | both benches through `signoff run --only lock,design,bench` |
-| `make flow` | the tile to GDS, its views one corner per session, then the top to GDS |
+| `make flow` | the tile to GDS, its ECO (`make tile-eco`), its views one corner per session, then the top to GDS |
+| `make top-cts-experiment` | a clock tree experiment on the placed top, arrivals summed up by scripts/clock_arrivals.py |
 | `make tile-place`, `make tile-abstract`, `make top-place` | the flow by level and stage, into `build/flow/` |
 | `make top-sources` | writes the top's supply feed points (signoff/sch_top.sources.toml) from its floorplan |
 | `make early` | `signoff run --early` on both levels |
