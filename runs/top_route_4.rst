@@ -54,3 +54,41 @@ where the drop is worst, and this run's via stacks have fewer cuts than top-rout
 the M8 and M9 straps over the banks, as the floorplan plans, is the next step; it was not run
 here. After the pending rows were added, sign-off was not run again, so no run has shown the
 verdict that they give.
+
+Flat timing and power ratios
+----------------------------
+
+``make check-flat-timing`` on both routed levels (each level's sign-off netlist and extracted
+parasitics): insertion delay 534.1 ps at SS with the derate (limit 595 ps, met), skew over all
+registers of both levels 131.0 ps, from ``u_rec_ingress/presence[396]`` to a ``u_tile1`` matrix
+register (limit 100 ps, missed), setup +57.4 ps, hold +31.0 ps at SS and +5.3 ps at FF.
+
+``make check-power`` on the same netlists, gate-level runs of ``idle``, ``partial`` and
+``sustained``, typical parasitics; standard-cell power (SRAM power from the kit's typical views,
+estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - total (mW)
+     - SRAMs (mW)
+     - standard cells (mW)
+   * - idle
+     - 12.68
+     - 10.20
+     - 2.48
+   * - partial
+     - 17.62
+     - 10.20
+     - 7.42
+   * - sustained
+     - 31.86
+     - 10.20
+     - 21.66
+
+Idle is 11.43% of full load (limit 15%) and two subbands 34.25% (limit 35%). The script still
+ends in POWER RATIOS FAIL: 1.48% of the drivers in each report have no parasitics, and the
+script fails a report that is not fully annotated. Which nets those are (the ECO's or the
+trunk's new nets are the first suspects) has not been looked at yet, so the ratios are not
+counted as met.

@@ -41,7 +41,7 @@ report, a review row or a failing test.
 | insertion delay from `clk_core`, SS with derate | 595 ps | 534.1 ps, met | `make check-flat-timing` on tile-route-5 with ECO and top-route-4 |
 | skew over all registers of both levels | 100 ps | 131.0 ps, missed | same |
 | static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top 3.23% VSS, 2.39% VDD, missed | sign-off of both levels |
-| idle and two-subband power | 15%, 35% of full load | see runs/top_route_4.rst | `make check-power` |
+| idle and two-subband power | 15%, 35% of full load | 11.43%, 34.25%; the script fails: 1.48% of drivers without parasitics | `make check-power` on top-route-4 |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
 timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
