@@ -73,7 +73,8 @@ tile-abstract:
 # through tee, so the result file is the test.
 ECO_RESULTS = $(BUILD)/flow/sch_tile/results/asap7/sch_tile/eco
 .PHONY: tile-eco
-tile-eco:
+tile-eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(call RESULTS,sch_tile)/6_final.odb flow/sch_tile/eco_port_buffers.tcl
 	rm -rf $(ECO_RESULTS)
 	$(call ORFS,sch_tile) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/eco_port_buffers.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run
@@ -104,10 +105,13 @@ top-sources:
 # The tile to GDS and its views, then the top to GDS on them.
 .PHONY: flow tile top
 flow: top
+# The ECO and the views are redone only when the routed tile or their scripts are newer.
 tile:
 	$(call ORFS,sch_tile) finish
-	$(MAKE) tile-eco
+	$(MAKE) $(ECO_RESULTS)/sch_tile.lef
+$(ECO_RESULTS)/sch_tile.lef: $(ECO_RESULTS)/6_final.gds flow/sch_tile/abstract.tcl
 	$(MAKE) tile-abstract
+	test -f $@ || { echo "tile-abstract: no LEF was written"; exit 1; }
 top: tile
 	$(call ORFS,sch_top) finish
 
@@ -191,6 +195,14 @@ check-own-bad:
 		--edit tests/cases/scan_shift_cut_link.tcl)
 	$(call expect_failure,could not read total and macro power in tests/cases/power_bad/reports/idle.power.txt,\
 		scripts/power.sh --reports tests/cases/power_bad/reports)
+	$(call expect_failure,FAIL the sustained report has no parasitics on 3 drivers with loads,\
+		scripts/power.sh --reports tests/cases/power_loaded_unannotated/reports)
+	mkdir -p $(BUILD)/checks
+	awk '/^\*D_NET/ { block++ } block < 5000 || block >= 5010 { print }' \
+		build/signoff/sch_top/parasitics/TT.spef >$(BUILD)/checks/power_ten_nets_less.spef
+	$(call expect_failure,FAIL the idle report has no parasitics on 10 drivers with loads,\
+		TOP_SPEF=$(BUILD)/checks/power_ten_nets_less.spef WORK=$(BUILD)/checks/power_bad \
+		scripts/power.sh --activity build/checks/power/idle.vcd --jobs 3)
 	mkdir -p $(BUILD)/checks
 	sed -f tests/cases/flat_timing_bad/unlinked_tile.sed build/signoff/sch_top/layout/final.v \
 		>$(BUILD)/checks/flat_timing_unlinked.v

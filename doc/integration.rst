@@ -112,8 +112,9 @@ up to M7, and M8 and M9 carry its power straps. No chip routing over the macro i
 Each rail is fed through bumps on a 50 um grid. In the macro's drop analysis each bump is modelled
 as feed points on the M9 straps under its 16 um pad. The static drop limit of 2% per rail
 (0.4% in the tiles and 1.6% at the top) holds for that feed only, so a different bump map needs a
-new drop run. The straps are widened over the hub strip, where the SRAMs make the power density
-highest (about 1.5 W/mm2, estimate).
+new drop run. The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch for each rail over the whole
+macro, sized for the hub strip, where the SRAMs make the power density highest (about
+1.5 W/mm2, estimate).
 
 The SRAM power below is estimated, because the kit's memory models are typical only.
 

@@ -790,8 +790,30 @@ The SRAM power figures below are estimates, because the fakeram models are typic
      - 4
 
 The 8 mW of SRAM in the 45 x 133 um hub strip alone give about 1.3 W/mm2, and about 1.5 W/mm2 with
-the hub logic (estimate). This makes the strip the densest region, worst at the record banks
-under the notch, so the M8 and M9 straps are widened over the record and result banks.
+the hub logic (estimate). This makes the strip the densest region, and the grid is sized for it
+over the whole macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps (each rail)
+     - joined to
+   * - M1, M2
+     - 18 nm rails on every row
+     - M5 by via stacks
+   * - M5 (vertical)
+     - 0.216 um at a 5.4 um pitch
+     - M8 by stacks of two columns of cuts
+   * - M8 (horizontal)
+     - 1.6 um at a 5.4 um pitch
+     - M9
+   * - M9 (vertical)
+     - 1.6 um at a 5.4 um pitch, the supply pins
+     - the bumps
+
+A 16 um bump pad then lies over two or three M9 straps of its rail. The tiles' M6 pins are
+joined to the M9 straps by via stacks.
 
 Vt plan
 -------

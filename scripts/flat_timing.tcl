@@ -279,6 +279,16 @@ if {[llength $unclocked]} {
   row clocked [llength $unclocked] 0 FAIL "registers not reached by clk_core, e.g. [lindex $unclocked 0]"
 }
 
+# LATENCY_FILE, when set, receives every register's latency (ps) and clock pin, for study.
+set dump [setting LATENCY_FILE ""]
+if {$dump ne ""} {
+  set stream [open $dump w]
+  foreach entry $latencies {
+    puts $stream [format "%.1f %s" {*}$entry]
+  }
+  close $stream
+}
+
 if {$mode eq "func" && $corner eq "SS" && [llength $latencies]} {
   set sorted [lsort -real -index 0 $latencies]
   lassign [lindex $sorted 0] earliest first

@@ -162,7 +162,7 @@ for run in "${runs[@]}"; do
   fi
 
   # Parasitics
-  # At most 1% of the drivers may lack parasitics, which leaves room for nets without loads.
+  # Every driver with a load must be annotated. Drivers without a load are only counted.
   if grep -q '^parasitics none' "$report"; then
     echo "FAIL the $run report was made without parasitics"
     verdict=FAIL
@@ -172,9 +172,15 @@ for run in "${runs[@]}"; do
       END { if (seen != 2 || drivers == 0) exit 1; printf "%.2f", 100 * missing / drivers }' "$report"); then
     echo "FAIL the $run report gives no parasitic annotation"
     verdict=FAIL
-  elif awk -v value="$missing" 'BEGIN { exit !(value > 1) }'; then
-    echo "FAIL the $run report has no parasitics on $missing% of drivers"
+  elif ! loaded=$(awk '/^loaded drivers without parasitics [0-9]+/ { print $5; seen = 1 }
+      END { exit !seen }' "$report"); then
+    echo "FAIL the $run report does not count its loaded drivers without parasitics"
     verdict=FAIL
+  elif [ "$loaded" -ne 0 ]; then
+    echo "FAIL the $run report has no parasitics on $loaded drivers with loads, such as $(awk '/^loaded drivers without parasitics/ { print $6 }' "$report")"
+    verdict=FAIL
+  else
+    echo "the $run report has no parasitics on $missing% of drivers, none of them with a load"
   fi
 done
 if [ "${window[idle]}" != "${window[sustained]}" ] || [ "${window[partial]}" != "${window[sustained]}" ]; then

@@ -50,6 +50,35 @@ puts $file ""
 close $file
 if {$::env(TOP_SPEF) ne ""} {
   report_parasitic_annotation >> $report
+
+  # Drivers with no load (the tree's dummy loads, unread SRAM outputs) have no wire to
+  # annotate. Every other driver must have parasitics.
+  sta::with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  set loaded 0
+  set example ""
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net]]} {
+      incr loaded
+      if {$example eq ""} {
+        set example $name
+      }
+    }
+  }
+  set file [open $report a]
+  puts $file "loaded drivers without parasitics $loaded $example"
+  close $file
 }
 report_activity_annotation >> $report
 report_power -digits 6 >> $report

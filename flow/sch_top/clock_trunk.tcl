@@ -159,9 +159,13 @@ proc trunk_pad {load_pin name} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load_pin]]]
   lassign [$inst getLocation] x y
   set units [$block getDbUnitsPerMicron]
+  # insert_buffer refuses a kept load, such as the previous pad in front of the top's tree.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $load_pin] \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name $name -net_name ${name}_net
+  $inst setDoNotTouch $kept
   trunk_keep_driver [get_pins $load_pin]
 }
 
@@ -193,12 +197,18 @@ proc trunk_pin_arrivals {} {
   return [lmap pair $::trunk_gates {trunk_arrival [lindex $pair 0]/clk_core}]
 }
 
+# Placement parasitics put the top's registers too late against the tiles' registers. In run
+# top-route-4 the estimate put the tiles' median 8 ps after the top's, and flat timing of the
+# routed levels 52 ps (skew 131 ps against 100). The tiles' registers are therefore aimed 44 ps
+# earlier than the top's in the estimate.
+set ::trunk_tile_bias 44.0
+
 # First the top's tree is delayed at its root until the plan's target lies no earlier than the
 # slowest tile pin (less half a pad); then each gate gets the number of pads that brings its
 # tile pin closest to the target, measured again after each round.
 proc trunk_balance {} {
   set block [ord::get_db_block]
-  set tile_latency [trunk_tile_latency]
+  set tile_latency [expr {[trunk_tile_latency] + $::trunk_tile_bias}]
   set step 18.0
   set top_pads 0
   set ::trunk_pads 0
@@ -402,7 +412,7 @@ proc trunk_pad_early_leaves {window} {
         dict set inputs $key $input
       }
     }
-    set tile_latest [expr {[tcl::mathfunc::max {*}[trunk_pin_arrivals]] + $tile_latency}]
+    set tile_latest [expr {[tcl::mathfunc::max {*}[trunk_pin_arrivals]] + $tile_latency + $::trunk_tile_bias}]
     set ceiling [expr {max($latest, $tile_latest)}]
     set floor [expr {$ceiling - $window}]
     set padded 0
