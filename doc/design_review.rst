@@ -67,8 +67,9 @@ top-route-4 (runs/).
      - Budget before derating of 260 ps trunk, 40 ps gate and 230 ps in the tile, 530 ps in all
        and 557 ps derated.
      - skew and insertion delay script on flat timing at SS with derates (``make
-       check-flat-timing``): on tile-route-5 with its ECO and top-route-4, insertion 534.1 ps
-       (met), skew 131.0 ps over both levels (missed, limit 100 ps).
+       check-flat-timing``): on tile-route-5 with its ECO and top-route-5, insertion 540.3 ps
+       (met), skew 100.9 ps over both levels (missed by 0.9 ps, limit 100 ps; 131.0 ps on
+       top-route-4).
    * - 6
      - User 5 is present in set 1 (bank 0) and absent in set 2 (bank 1). Bank 1's word for it
        is unknown, and a tile that picks words by the subband field in the data may keep set 1's
@@ -93,10 +94,12 @@ top-route-4 (runs/).
        under the notch, against a 1.5% share.
      - medium (estimate)
      - The split moved to 0.4% in the tile and 1.6% at the top. Each bump is modelled as feed
-       points under its 16 um pad, and the M8 and M9 straps are widened over the banks.
+       points under its 16 um pad. Widening M8 and M9 over the banks alone would not have met
+       1.6% (run top-route-5 record), so the M5 straps are 0.216 um and the M8 and M9 straps
+       stand at a 5.4 um pitch per rail over the whole macro.
      - ``signoff`` ir at both levels, with the bump model stated in the integration notes: tile
-       0.28% (met); top 3.23% on VSS and 2.39% on VDD at the result banks in run top-route-4
-       (missed, pending; the straps over the banks are not widened yet).
+       0.28% (met); top 0.95% on VSS and 0.99% on VDD in run top-route-5 (met; 3.23% and
+       2.39% with the first grid in run top-route-4).
    * - 9
      - ``sel_done`` had no clearing rule. With subband 5 switched off in set N + 1 after eight
        users in set N, a level ``sel_done`` would add set N's words to set N + 1, or, if cleared

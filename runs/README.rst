@@ -151,6 +151,16 @@ SerDes notch hatched).
      - 0 (router after five passes, the kit's deck)
      - 66.2% of the top's core
      - top_route_4.rst
+   * - top-route-5
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 29 checks)
+     - +44.6 at sign-off and flat over both levels
+     - 0
+     - +11.2 at sign-off; +5.4 flat (FF)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck)
+     - 66.2% of the top's core
+     - top_route_5.rst
 
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
@@ -158,5 +168,5 @@ the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_place_2.png (run
 tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing), sch_top_cts_2.png (run
 top-route-2 after the clock tree, with the tile gates at the tiles' clock pins), sch_top_cts_3.png
-(run top-route-3 after the clock tree, trunk in green) and sch_top_final_4.png (run top-route-4
-routed).
+(run top-route-3 after the clock tree, trunk in green), sch_top_final_4.png (run top-route-4
+routed) and sch_top_final_5.png (run top-route-5 routed).

@@ -6,19 +6,19 @@ each subband whose beams can be served together, and sends one result word per s
 beam-weight block. It is one ASAP7 macro at 900 MHz: eight hardened subband tiles (`sch_tile`) and
 a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul SerDes.
 
-![Top after routing](runs/sch_top_final_4.png)
+![Top after routing](runs/sch_top_final_5.png)
 
-The top after routing (run top-route-4): tiles outlined, SRAMs orange, clock gates red, the
+The top after routing (run top-route-5): tiles outlined, SRAMs orange, clock gates red, the
 tiles' clock trunk green, standard cells and fill blue. The tile after global routing is in
 runs/sch_tile_grt_5.png.
 
-**Status: the tile is signed off, the top is not.** `signoff run signoff/sch_tile.toml` gives
-**SIGNOFF PASS** on run tile-route-5 with its ECO (`make tile-eco`, output buffers on three scan
-outputs; runs/sch_tile_signoff.txt). `signoff run signoff/sch_top.toml` on run top-route-4 gives
-SIGNOFF FAIL with 28 checks passed, `levels`, DRC and LVS among them, and one failed: static IR
-drop of 3.23% (VSS) and 2.39% (VDD) at the result banks against 1.6% (runs/sch_top_signoff.txt).
-It stands in signoff/pending; sign-off has not been run again since the row was added. Our flat
-timing of both levels meets insertion delay (534 ps) and misses skew (131 ps against 100 ps).
+**Status: both levels are signed off.** `signoff run signoff/sch_tile.toml` gives **SIGNOFF
+PASS** on run tile-route-5 with its ECO (`make tile-eco`, output buffers on three scan outputs;
+runs/sch_tile_signoff.txt). `signoff run signoff/sch_top.toml` gives **SIGNOFF PASS** on run
+top-route-5, 29 checks with `levels`, DRC, LVS and IR drop among them (runs/sch_top_signoff.txt).
+One target that `signoff` does not measure is missed: our flat timing of both levels gives a skew
+of 100.9 ps against 100 ps, from one lone top register (runs/top_route_5.rst). It is the only row
+of signoff/pending, under a key of our own. `make signoff` has not yet been run end to end from a clean checkout.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -27,21 +27,21 @@ report, a review row or a failing test.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +15.6 ps; top: +76.4 ps at sign-off; both levels flat: +57.4 ps | tile-route-5 with ECO, top-route-4, `make check-flat-timing` |
-| hold at SS and FF | met | tile +4.7 ps, top +6.6 ps at sign-off; flat +5.3 ps (FF) | same |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +15.6 ps; top: +44.6 ps at sign-off; both levels flat: +44.6 ps | tile-route-5 with ECO, top-route-5, `make check-flat-timing` |
+| hold at SS and FF | met | tile +4.7 ps, top +11.2 ps at sign-off; flat +5.4 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
-| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating` on the placed tile-route-5 and top-route-1 |
-| SLVT share per level | 25% | 0% at both levels | `make check-vt-share`, same databases |
+| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-5 with ECO and top-route-5 |
+| SLVT share per level | 25% | 0.6% at both levels | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
-| scan shift through every chain | all chains | 8 chains, 33,049 flops, all shift | `make check-scan-shift-top`, placed databases; not run on the routed levels |
+| scan shift through every chain | all chains | tile 4 chains, 3,817 flops; top 8 chains, 33,049 flops; all shift | `make check-scan-shift` and `make check-scan-shift-top` with `LEVEL_STAGE=6_final` on the routed levels |
 | tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.4% routed) | tile-route-5 |
-| channels between tiles | 12 um | at most 12 um | top-route-4 |
-| insertion delay from `clk_core`, SS with derate | 595 ps | 534.1 ps, met | `make check-flat-timing` on tile-route-5 with ECO and top-route-4 |
-| skew over all registers of both levels | 100 ps | 131.0 ps, missed | same |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top 3.23% VSS, 2.39% VDD, missed | sign-off of both levels |
-| idle and two-subband power | 15%, 35% of full load | 11.43%, 34.25%; the script fails: 1.48% of drivers without parasitics | `make check-power` on top-route-4 |
+| channels between tiles | 12 um | at most 12 um | top-route-5 |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 540.3 ps, met | `make check-flat-timing` on tile-route-5 with ECO and top-route-5 |
+| skew over all registers of both levels | 100 ps | 100.9 ps, missed (one register; 131.0 ps on top-route-4) | same |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top 0.95% VSS, 0.99% VDD | sign-off of tile-route-5 with ECO and top-route-5 |
+| idle and two-subband power | 15%, 35% of full load | 10.71%, 33.73% | `make check-power` on tile-route-5 with ECO and top-route-5 |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
 timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
@@ -49,7 +49,7 @@ flow stages (runs/) come from placement parasitics and are estimates; those abov
 timing use each level's extracted parasitics.
 
 The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um;
-the top's core is 66.2% used after routing (top-route-4 sign-off).
+the top's core is 66.2% used after routing (top-route-5 sign-off).
 
 Mutation testing kills 30 of 30 tile mutants and 27 of 30 top mutants. The three top survivors
 change nothing at the ports: the reset term and one test enable of the tile clock gates, and an
