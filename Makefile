@@ -82,6 +82,20 @@ $(ECO_RESULTS)/6_final.gds: $(call RESULTS,sch_tile)/6_final.odb flow/sch_tile/e
 	$(call ORFS,sch_tile) FLOW_VARIANT=eco do-6_report do-gds
 	test -f $(ECO_RESULTS)/6_final.gds || { echo "tile-eco: no 6_final.gds was written"; exit 1; }
 
+# ECO on the routed top (variant eco): split buffers that clock a single register come out, see
+# flow/sch_top/eco_clock_leaves.tcl. Not yet part of make top: its first run was stopped in the
+# router (runs/top_route_5.rst), and sign-off and the own checks take the base variant.
+TOP_ECO_RESULTS = $(BUILD)/flow/sch_top/results/asap7/sch_top/eco
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(call RESULTS,sch_top)/6_final.odb flow/sch_top/eco_clock_leaves.tcl
+	rm -rf $(TOP_ECO_RESULTS)
+	$(call ORFS,sch_top) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_top/eco_clock_leaves.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "top-eco: no 6_1_fill.odb was written"; exit 1; }
+	$(call ORFS,sch_top) FLOW_VARIANT=eco do-6_report do-gds
+	test -f $@ || { echo "top-eco: no 6_final.gds was written"; exit 1; }
+
 # A clock tree experiment on the placed top (flow/sch_top/cts_experiment.tcl): the flow's clock
 # hooks around clock_tree_synthesis with CTS_EXPERIMENT_ARGS, no repair, arrivals summed up.
 CTS_EXPERIMENT ?= stock

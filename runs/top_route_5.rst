@@ -133,6 +133,12 @@ and 515.8 ps, except seven top registers on leaves of one to three registers: ``
 ``[5]`` and ``[6]``, ``u_tile_clock_ctl/enable[4]``, ``[5]`` and ``[7]`` and one bus stage's
 ``valid_out``, at 522.5 to 540.3 ps. Only ``enable[7]`` lies more than 100 ps after the earliest
 register. These are the lone registers whose long leaves the trunk script splits, and the split
-adds a level. This miss is open. It was not fixed by ECO in this run. It stands in signoff/pending under a key
+adds a level. This miss is open. An ECO stage (flow/sch_top/eco_clock_leaves.tcl, ``make top-eco``) takes the
+split buffers that clock a single register out and hangs each register on the leaf that fed its
+buffer. Its first run removed 14 such buffers, ``enable[7]``'s among them, and was stopped in the
+router: 1,223, 965 and 965 markers after three passes (M1 and M2 spacing mostly, 528 on M1 in
+every pass), about 15 minutes a pass on eight threads. The cause of the M1 markers was not traced.
+The stage is not part of ``make top``, and sign-off and the own checks above take the base
+variant. It stands in signoff/pending under a key
 of our own (``flat_timing:skew``), added after the sign-off run above; ``signoff run --only
 lock,ir`` with the row in place still passed.
