@@ -4,8 +4,9 @@ SHELL := /bin/bash
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(PROJECT_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
-CPUS ?= 0-5
+# Routing results depend on the thread count, so it is pinned: the flow runs on eight threads.
+NUM_CORES ?= 8
+CPUS ?= 0-7
 
 # FLOW
 # The platform resets DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
@@ -60,41 +61,14 @@ place: tile-place top-place
 # The tile's views: one session per corner, read with the constraints that leave the clock
 # port without a driving cell. ABSTRACT_SOURCE = 3_place serves an early look at the top.
 ABSTRACT_SOURCE ?= 6_final
-TILE_VARIANT ?= eco
 tile-abstract:
 	for corner in WC TC BC; do \
-		$(call ORFS,sch_tile) FLOW_VARIANT=$(TILE_VARIANT) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+		$(call ORFS,sch_tile) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 			RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done
 
-# ECO on the routed tile (variant eco): output buffers on the scan outputs, see
-# flow/sch_tile/eco_port_buffers.tcl. The flow's final report and GDS stages then run on it, and
-# the tile's views, sign-off and the top take the eco variant. ORFS's run target pipes the log
-# through tee, so the result file is the test.
-ECO_RESULTS = $(BUILD)/flow/sch_tile/results/asap7/sch_tile/eco
-.PHONY: tile-eco
-tile-eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(call RESULTS,sch_tile)/6_final.odb flow/sch_tile/eco_port_buffers.tcl
-	rm -rf $(ECO_RESULTS)
-	$(call ORFS,sch_tile) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_tile/eco_port_buffers.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco run
-	test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "tile-eco: no 6_1_fill.odb was written"; exit 1; }
-	$(call ORFS,sch_tile) FLOW_VARIANT=eco do-6_report do-gds
-	test -f $(ECO_RESULTS)/6_final.gds || { echo "tile-eco: no 6_final.gds was written"; exit 1; }
-
-# ECO on the routed top (variant eco): split buffers that clock a single register come out, see
-# flow/sch_top/eco_clock_leaves.tcl. Not yet part of make top: its first run was stopped in the
-# router (runs/top_route_5.rst), and sign-off and the own checks take the base variant.
-TOP_ECO_RESULTS = $(BUILD)/flow/sch_top/results/asap7/sch_top/eco
-.PHONY: top-eco
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_final.gds: $(call RESULTS,sch_top)/6_final.odb flow/sch_top/eco_clock_leaves.tcl
-	rm -rf $(TOP_ECO_RESULTS)
-	$(call ORFS,sch_top) FLOW_VARIANT=eco RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_top/eco_clock_leaves.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco run
-	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "top-eco: no 6_1_fill.odb was written"; exit 1; }
-	$(call ORFS,sch_top) FLOW_VARIANT=eco do-6_report do-gds
-	test -f $@ || { echo "top-eco: no 6_final.gds was written"; exit 1; }
+# The tile's results, from which its views, its sign-off and the top are taken.
+TILE_RESULTS = $(call RESULTS,sch_tile)
 
 # A clock tree experiment on the placed top (flow/sch_top/cts_experiment.tcl): the flow's clock
 # hooks around clock_tree_synthesis with CTS_EXPERIMENT_ARGS, no repair, arrivals summed up.
@@ -107,7 +81,7 @@ top-cts-experiment:
 	$(call ORFS,sch_top) CTS_EXPERIMENT_ARGS="$(CTS_EXPERIMENT_ARGS)" \
 		CTS_EXPERIMENT_OUT=$(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/sch_top/cts_experiment.tcl RUN_LOG_NAME_STEM=cts_experiment_$(CTS_EXPERIMENT) run
-	python3 scripts/clock_arrivals.py --tile-lib $(ECO_RESULTS)/sch_tile_slow.lib $(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt
+	python3 scripts/clock_arrivals.py --tile-lib $(TILE_RESULTS)/sch_tile_slow.lib $(BUILD)/checks/cts_$(CTS_EXPERIMENT).txt
 
 # The top's supply feed points for sign-off, from its floorplan. The file is committed.
 .PHONY: top-sources
@@ -119,11 +93,11 @@ top-sources:
 # The tile to GDS and its views, then the top to GDS on them.
 .PHONY: flow tile top
 flow: top
-# The ECO and the views are redone only when the routed tile or their scripts are newer.
+# The views are redone only when the routed tile or their script is newer.
 tile:
 	$(call ORFS,sch_tile) finish
-	$(MAKE) $(ECO_RESULTS)/sch_tile.lef
-$(ECO_RESULTS)/sch_tile.lef: $(ECO_RESULTS)/6_final.gds flow/sch_tile/abstract.tcl
+	$(MAKE) $(TILE_RESULTS)/sch_tile.lef
+$(TILE_RESULTS)/sch_tile.lef: $(TILE_RESULTS)/6_final.gds flow/sch_tile/abstract.tcl
 	$(MAKE) tile-abstract
 	test -f $@ || { echo "tile-abstract: no LEF was written"; exit 1; }
 top: tile
@@ -148,15 +122,15 @@ check-floorplan-tile:
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan-top:
 	LEVEL=sch_top CONFIG=flow/sch_top/config.mk ODB=$(call RESULTS,sch_top)/3_place.odb \
-		TILE_LEF=$(ECO_RESULTS)/sch_tile.lef \
+		TILE_LEF=$(TILE_RESULTS)/sch_tile.lef \
 		openroad -no_splash -exit scripts/check_floorplan.tcl
 
 ci:
 	.ci/run
 
 signoff: flow
-	signoff run signoff/sch_tile.toml
-	signoff run signoff/sch_top.toml
+	signoff run signoff/sch_tile.toml -j $(NUM_CORES) --record
+	signoff run signoff/sch_top.toml -j $(NUM_CORES) --record
 	$(MAKE) check-own check-scan-shift-top check-flat-timing check-power LEVEL_STAGE=6_final
 
 clean:
@@ -167,9 +141,7 @@ clean:
 .PHONY: check-own check-own-bad check-four-state check-clock-gating check-vt-share check-scan-shift \
 	check-scan-shift-top
 LEVEL_STAGE ?= 3_place
-# The tile's routed database is the ECO stage's.
-TILE_STAGE_RESULTS = $(if $(filter 6_final,$(LEVEL_STAGE)),$(ECO_RESULTS),$(call RESULTS,sch_tile))
-LEVEL_DATABASES = $(TILE_STAGE_RESULTS)/$(LEVEL_STAGE).odb $(call RESULTS,sch_top)/$(LEVEL_STAGE).odb
+LEVEL_DATABASES = $(TILE_RESULTS)/$(LEVEL_STAGE).odb $(call RESULTS,sch_top)/$(LEVEL_STAGE).odb
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) timeout 900 openroad -no_splash -exit
 
 check-own: check-four-state check-clock-gating check-vt-share check-scan-shift

@@ -30,14 +30,8 @@ esac
 [ -z "$edit" ] || [ -f "$edit" ] || fail "missing $edit"
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-# The tile's routed database comes out of the flow's ECO stage (variant eco, see the Makefile's
-# tile-eco); earlier stages and the top are in the base variant.
 results() {
-  local variant=base
-  if [ "$1" = sch_tile ] && [ "$stage" = 6_final ]; then
-    variant=eco
-  fi
-  echo "build/flow/$1/results/asap7/$1/$variant"
+  echo "build/flow/$1/results/asap7/$1/base"
 }
 work=build/checks/scan_shift_$level${edit:+_$(basename "$edit" .tcl)}_$simulator
 rm -rf "$work"

@@ -3,8 +3,8 @@ design = "designs/sch_tile.json"
 
 [files]
 synth = "build/flow/sch_tile/results/asap7/sch_tile/base/1_2_yosys.v"
-odb = "build/flow/sch_tile/results/asap7/sch_tile/eco/6_final.odb"
-gds = "build/flow/sch_tile/results/asap7/sch_tile/eco/6_final.gds"
+odb = "build/flow/sch_tile/results/asap7/sch_tile/base/6_final.odb"
+gds = "build/flow/sch_tile/results/asap7/sch_tile/base/6_final.gds"
 
 [power]
 workload = "test=workload"

@@ -14,9 +14,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "sch_tile"
-lef = "build/flow/sch_tile/results/asap7/sch_tile/eco/sch_tile.lef"
-gds = "build/flow/sch_tile/results/asap7/sch_tile/eco/6_final.gds"
-lib = { slow = "build/flow/sch_tile/results/asap7/sch_tile/eco/sch_tile_slow.lib", typical = "build/flow/sch_tile/results/asap7/sch_tile/eco/sch_tile_typical.lib", fast = "build/flow/sch_tile/results/asap7/sch_tile/eco/sch_tile_fast.lib" }
+lef = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile.lef"
+gds = "build/flow/sch_tile/results/asap7/sch_tile/base/6_final.gds"
+lib = { slow = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile_slow.lib", typical = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile_typical.lib", fast = "build/flow/sch_tile/results/asap7/sch_tile/base/sch_tile_fast.lib" }
 
 [power]
 workload = "test=sustained"

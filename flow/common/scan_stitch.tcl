@@ -37,6 +37,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [concat {*}[dict values $groups]]
 }
 
+# OUTPUT BUFFERS
+# The flow buffers the ports at the floorplan, before the chains exist, so a chain's tail
+# would drive its scan output directly (sign-off of run tile-route-5, electrical: scan_out[0]
+# to scan_out[2]). Each scan output the stitch takes over gets a BUFx2 of its own, placed by
+# the port one row inside the core; detailed placement legalizes it. A cell made here is not
+# joined to the supplies by the floorplan's global_connect, so its supply pins are joined here.
+proc scan_output_buffer {port tail chain} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 906 "no BUFx2_ASAP7_75t_L for the scan outputs"
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set output [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $output setSigType SIGNAL
+  [$buffer findITerm A] connect $tail
+  [$buffer findITerm Y] connect $output
+  $port connect $output
+  foreach term [$buffer getITerms] {
+    set kind [$term getSigType]
+    if {$kind eq "POWER"} {
+      $term connect [$block findNet VDD]
+    } elseif {$kind eq "GROUND"} {
+      $term connect [$block findNet VSS]
+    }
+  }
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * $site_height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 907 "[$port getName]: buffered by [$buffer getName]."
+}
+
 # STITCH
 # Chain c starts at scan_in[c]. Its tail takes over whatever scan_in[c] fed before (the
 # first tile of that chain at the top), or drives scan_out[c] where it fed nothing.
@@ -66,11 +102,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tie [$port getNet]
     $port disconnect
-    $port connect $previous
     if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
       odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
       odb::dbNet_destroy $tie
     }
+    scan_output_buffer $port $previous $chain
   }
   utl::info FLW 905 "Scan chain $chain: $index flops."
 }

@@ -272,6 +272,11 @@ proc trunk_balance {} {
 # registers are clustered by place, and each cluster gets a buffer of its own at its centre,
 # driven by the old leaf. The branch is the top's earliest, so the extra level also narrows
 # the spread of the top's registers.
+# A group of one register gains only delay from that extra level: flat timing of run
+# top-route-5 put seven such registers last over both levels, u_tile_clock_ctl/enable[7]
+# 100.9 ps after the earliest register (limit 100 ps). Its buffer is driven by the net that
+# feeds the leaf's buffer instead, so it sits at the leaf's level, as the SRAMs' buffers do
+# (cts_post.tcl); the register keeps a buffer next to it, so its clock slew stays low.
 proc trunk_sink_groups {points count} {
   # k-means on (x y name) triples, seeded by the extreme points along the longer side.
   set sorted [lsort -integer -index 0 $points]
@@ -343,13 +348,18 @@ proc trunk_split_long_leaves {} {
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
     set count [expr {max(2, int(ceil($hpwl / $span)))}]
     set master [[$driver getInst] getMaster]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      error "[$net getName]: its buffer [[$driver getInst] getName] has no input net"
+    }
     set index 0
+    set lone 0
     foreach group [trunk_sink_groups $points $count] {
       set name clkbuf_split_[incr ::trunk_splits]
       set buffer [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block ${name}_net]
       $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect [expr {[llength $group] == 1 ? $parent : $net}]
       [$buffer findITerm Y] connect $output
       set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]]] / [llength $group])}]
       set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]]] / [llength $group])}]
@@ -361,9 +371,19 @@ proc trunk_split_long_leaves {} {
         $term connect $output
       }
       incr index
+      if {[llength $group] == 1} {
+        incr lone
+      }
     }
-    utl::info FLW 924 [format "%s: %d registers over %.0f ps of clock slew, %.0f um across, split in %d." \
-      [$net getName] [llength $terms] $limit $hpwl $index]
+    utl::info FLW 924 [format "%s: %d registers over %.0f ps of clock slew, %.0f um across, split in %d, %d of them single registers." \
+      [$net getName] [llength $terms] $limit $hpwl $index $lone]
+    # A leaf left without loads goes, with its buffer.
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {![llength $loads]} {
+      utl::info FLW 927 "[$net getName]: no load left, its buffer [[$driver getInst] getName] removed."
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
     incr split
   }
   utl::info FLW 925 "Long clock leaves split: $split."

@@ -12,7 +12,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/sch_top/func.sdc
 # reader would refuse the NUM_USERS override on a Liberty cell. Its LEF and its views per
 # corner come from the tile's build. The SRAMs have a typical view only.
 export SYNTH_BLACKBOXES = sch_tile
-export TILE_RESULTS = $(PROJECT_ROOT)/build/flow/sch_tile/results/asap7/sch_tile/eco
+export TILE_RESULTS ?= $(PROJECT_ROOT)/build/flow/sch_tile/results/asap7/sch_tile/base
 export TILE_LEF = $(TILE_RESULTS)/sch_tile.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \

@@ -81,8 +81,7 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 |---|---|
 | `.ci/run` | the test command: model tests, lint, benches, coverage and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
 | `make bench` | both benches through `signoff run --only lock,design,bench` |
-| `make flow` | the tile to GDS, its ECO (`make tile-eco`), its views one corner per session, then the top to GDS |
-| `make top-eco` | an ECO on the routed top that takes out split clock buffers of single registers; not yet part of `make flow`, its first run stopped in the router (runs/top_route_5.rst) |
+| `make flow` | the tile to GDS, its views one corner per session, then the top to GDS, on eight threads (`NUM_CORES`, pinned to `CPUS`) |
 | `make top-cts-experiment` | a clock tree experiment on the placed top, arrivals summed up by scripts/clock_arrivals.py |
 | `make tile-place`, `make tile-abstract`, `make top-place` | the flow by level and stage, into `build/flow/` |
 | `make top-sources` | writes the top's supply feed points (signoff/sch_top.sources.toml) from its floorplan |
