@@ -7,7 +7,7 @@ failure across the whole design: ordinary operation, limits, errors and mode cha
 budgets. Each finding was checked against the plan and the plan was fixed. Rows 9 and 10 are
 cases found later and handled the same way. Every row names the bench run, directed case or
 flow run that covers it. The runs on the routed design are tile-route-5 with its ECO and
-top-route-4 (runs/).
+top-route-4 to top-route-6 (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +67,9 @@ top-route-4 (runs/).
      - Budget before derating of 260 ps trunk, 40 ps gate and 230 ps in the tile, 530 ps in all
        and 557 ps derated.
      - skew and insertion delay script on flat timing at SS with derates (``make
-       check-flat-timing``): on tile-route-5 with its ECO and top-route-5, insertion 540.3 ps
-       (met), skew 100.9 ps over both levels (missed by 0.9 ps, limit 100 ps; 131.0 ps on
-       top-route-4).
+       check-flat-timing``): on tile-route-5 with its ECO and top-route-6, insertion 527.9 ps
+       and skew 89.5 ps over both levels (limits 595 and 100 ps, met); top-route-5 had missed
+       skew by 0.9 ps and top-route-4 by 31 ps.
    * - 6
      - User 5 is present in set 1 (bank 0) and absent in set 2 (bank 1). Bank 1's word for it
        is unknown, and a tile that picks words by the subband field in the data may keep set 1's

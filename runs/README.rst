@@ -162,6 +162,17 @@ SerDes notch hatched).
      - 66.2% of the top's core
      - top_route_5.rst
 
+   * - top-route-6
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 30 checks, not recorded), on tile-route-5's ECO views
+     - +40.3 at sign-off and flat over both levels
+     - 0
+     - +8.6 at sign-off; +5.3 flat (FF)
+     - 0 (global route)
+     - 0 (router after six passes, the kit's deck)
+     - placement of top-route-5
+     - top_route_6.rst
+
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 

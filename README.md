@@ -13,12 +13,14 @@ tiles' clock trunk green, standard cells and fill blue. The tile after global ro
 runs/sch_tile_grt_5.png.
 
 **Status: both levels are signed off.** `signoff run signoff/sch_tile.toml` gives **SIGNOFF
-PASS** on run tile-route-5 with its ECO (`make tile-eco`, output buffers on three scan outputs;
-runs/sch_tile_signoff.txt). `signoff run signoff/sch_top.toml` gives **SIGNOFF PASS** on run
-top-route-5, 29 checks with `levels`, DRC, LVS and IR drop among them (runs/sch_top_signoff.txt).
-One target that `signoff` does not measure is missed: our flat timing of both levels gives a skew
-of 100.9 ps against 100 ps, from one lone top register (runs/top_route_5.rst). It is the only row
-of signoff/pending, under a key of our own. `make signoff` has not yet been run end to end from a clean checkout.
+PASS** on run tile-route-5 with its ECO (output buffers on three scan outputs, a stage since
+replaced by the scan stitch itself; runs/sch_tile_signoff.txt). `signoff run
+signoff/sch_top.toml` gives **SIGNOFF PASS** on run top-route-5, 29 checks with `levels`, DRC,
+LVS and IR drop among them (runs/sch_top_signoff.txt), and on run top-route-6, 30 checks, made by
+the current clock tree step on tile-route-5's views. Our flat timing of both levels, which
+`signoff` does not do, passes on top-route-6: skew 89.5 ps against 100 ps, insertion 527.9 ps
+against 595 ps (runs/top_route_6.rst). signoff/pending is empty. `make signoff` has not yet been
+run end to end from a clean checkout with the current flow.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -38,8 +40,8 @@ report, a review row or a failing test.
 | scan shift through every chain | all chains | tile 4 chains, 3,817 flops; top 8 chains, 33,049 flops; all shift | `make check-scan-shift` and `make check-scan-shift-top` with `LEVEL_STAGE=6_final` on the routed levels |
 | tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.4% routed) | tile-route-5 |
 | channels between tiles | 12 um | at most 12 um | top-route-5 |
-| insertion delay from `clk_core`, SS with derate | 595 ps | 540.3 ps, met | `make check-flat-timing` on tile-route-5 with ECO and top-route-5 |
-| skew over all registers of both levels | 100 ps | 100.9 ps, missed (one register; 131.0 ps on top-route-4) | same |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 527.9 ps, met (540.3 ps on top-route-5) | flat timing (`scripts/flat_timing.sh`) on tile-route-5 with ECO and top-route-6 |
+| skew over all registers of both levels | 100 ps | 89.5 ps, met (100.9 ps on top-route-5, 131.0 ps on top-route-4) | same |
 | static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top 0.95% VSS, 0.99% VDD | sign-off of tile-route-5 with ECO and top-route-5 |
 | idle and two-subband power | 15%, 35% of full load | 10.71%, 33.73% | `make check-power` on tile-route-5 with ECO and top-route-5 |
 
