@@ -128,9 +128,24 @@ check-floorplan-top:
 ci:
 	.ci/run
 
-signoff: flow
-	signoff run signoff/sch_tile.toml -j $(NUM_CORES) --record
-	signoff run signoff/sch_top.toml -j $(NUM_CORES) --record
+# The whole run: the tile to GDS and its views; then the tile's sign-off on the cores that the
+# flow leaves free (SIGNOFF_CPUS) while the top is laid out; then the top's sign-off on all
+# cores, and our own checks. A failure of either branch fails the run once both have ended.
+SIGNOFF_CPUS ?= 8-14
+SIGNOFF_CORES ?= 7
+ALL_CPUS ?= 0-14
+ALL_CORES ?= 15
+signoff:
+	$(MAKE) tile
+	mkdir -p $(BUILD)/logs
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/sch_tile.toml -j $(SIGNOFF_CORES) --record \
+		>$(BUILD)/logs/signoff_sch_tile.log 2>&1 & tile_signoff=$$!; \
+	if $(MAKE) top; then top=0; else top=1; fi; \
+	if wait $$tile_signoff; then tile=0; else tile=1; fi; \
+	cat $(BUILD)/logs/signoff_sch_tile.log; \
+	[ $$top -eq 0 ] || { echo "signoff: the top's flow failed"; exit 1; }; \
+	[ $$tile -eq 0 ] || { echo "signoff: the tile's sign-off failed"; exit 1; }
+	taskset -c $(ALL_CPUS) signoff run signoff/sch_top.toml -j $(ALL_CORES) --record
 	$(MAKE) check-own check-scan-shift-top check-flat-timing check-power LEVEL_STAGE=6_final
 
 clean:

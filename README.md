@@ -91,4 +91,4 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make check-floorplan` | our own floorplan and scan check of the placed levels |
 | `make check-own`, `make check-own-bad` | our own checks on the build, and each of them failing on its bad input |
 | `make check-flat-timing`, `make check-power` | flat timing of both levels and the power ratios, on the outputs of the `signoff` runs |
-| `make signoff` | the whole flow, then `signoff` on both levels and our own checks |
+| `make signoff` | the whole run: the tile to GDS and its views, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv |
