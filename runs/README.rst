@@ -173,6 +173,17 @@ SerDes notch hatched).
      - placement of top-route-5
      - top_route_6.rst
 
+   * - tile-route-6
+     - sch_tile
+     - GDS and sign-off (SIGNOFF PASS, 26 checks), the tile stage of make signoff from a clean checkout
+     - +13.9 at sign-off
+     - 0
+     - +8.8 at sign-off (FF)
+     - 0 (global route)
+     - 0 (router after nine passes, the kit's deck)
+     - 68.5%
+     - tile_route_6.rst
+
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 

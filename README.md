@@ -13,14 +13,17 @@ tiles' clock trunk green, standard cells and fill blue. The tile after global ro
 runs/sch_tile_grt_5.png.
 
 **Status: both levels are signed off.** `signoff run signoff/sch_tile.toml` gives **SIGNOFF
-PASS** on run tile-route-5 with its ECO (output buffers on three scan outputs, a stage since
-replaced by the scan stitch itself; runs/sch_tile_signoff.txt). `signoff run
-signoff/sch_top.toml` gives **SIGNOFF PASS** on run top-route-5, 29 checks with `levels`, DRC,
-LVS and IR drop among them (runs/sch_top_signoff.txt), and on run top-route-6, 30 checks, made by
-the current clock tree step on tile-route-5's views. Our flat timing of both levels, which
-`signoff` does not do, passes on top-route-6: skew 89.5 ps against 100 ps, insertion 527.9 ps
-against 595 ps (runs/top_route_6.rst). signoff/pending is empty. `make signoff` has not yet been
-run end to end from a clean checkout with the current flow.
+PASS** on run tile-route-6, the tile stage of `make signoff` from a clean checkout, whose scan
+stitch buffers the scan outputs itself (runs/tile_route_6.rst, runs/sch_tile_signoff.txt).
+`signoff run signoff/sch_top.toml` gives **SIGNOFF PASS** on run top-route-5, 29 checks with
+`levels`, DRC, LVS and IR drop among them (runs/sch_top_signoff.txt), and on run top-route-6,
+30 checks, made by the current clock tree step on tile-route-5's views (tile-route-5 carried an
+ECO stage since replaced by the stitch). Our flat timing of both levels, which `signoff` does not
+do, passes on top-route-6: skew 89.5 ps against 100 ps, insertion 527.9 ps against 595 ps
+(runs/top_route_6.rst). signoff/pending is empty. The top has not yet been signed off on
+tile-route-6's views: that `make signoff` reached the top's GDS and was stopped during the
+sign-off runs. A whole run takes more than seven hours here, most of it the tile's detailed
+routing.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -29,7 +32,7 @@ report, a review row or a failing test.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +15.6 ps; top: +44.6 ps at sign-off; both levels flat: +44.6 ps | tile-route-5 with ECO, top-route-5, `make check-flat-timing` |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps (tile-route-6; +15.6 ps on tile-route-5 with ECO); top: +44.6 ps at sign-off; both levels flat: +44.6 ps | tile-route-5 with ECO, top-route-5, `make check-flat-timing` |
 | hold at SS and FF | met | tile +4.7 ps, top +11.2 ps at sign-off; flat +5.4 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
@@ -42,7 +45,7 @@ report, a review row or a failing test.
 | channels between tiles | 12 um | at most 12 um | top-route-5 |
 | insertion delay from `clk_core`, SS with derate | 595 ps | 527.9 ps, met (540.3 ps on top-route-5) | flat timing (`scripts/flat_timing.sh`) on tile-route-5 with ECO and top-route-6 |
 | skew over all registers of both levels | 100 ps | 89.5 ps, met (100.9 ps on top-route-5, 131.0 ps on top-route-4) | same |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28%; top 0.95% VSS, 0.99% VDD | sign-off of tile-route-5 with ECO and top-route-5 |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28% (0.31% on tile-route-6); top 0.95% VSS, 0.99% VDD | sign-off of tile-route-5 with ECO and top-route-5 |
 | idle and two-subband power | 15%, 35% of full load | 10.71%, 33.73% | `make check-power` on tile-route-5 with ECO and top-route-5 |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
