@@ -128,15 +128,17 @@ check-floorplan-top:
 ci:
 	.ci/run
 
-# The whole run: the tile to GDS and its views; then the tile's sign-off on the cores that the
-# flow leaves free (SIGNOFF_CPUS) while the top is laid out; then the top's sign-off on all
-# cores, and our own checks. A failure of either branch fails the run once both have ended.
+# The whole run: the tile to GDS and its views on all cores, since nothing runs beside it (its
+# detailed routing is most of the run's time); then the tile's sign-off on the cores that the
+# top's flow leaves free (SIGNOFF_CPUS) while the top is laid out on eight; then the top's
+# sign-off on all cores, and our own checks. A failure of either branch fails the run once both
+# have ended. The tile's routing here is on fifteen threads, so it differs from `make tile`'s.
 SIGNOFF_CPUS ?= 8-14
 SIGNOFF_CORES ?= 7
 ALL_CPUS ?= 0-14
 ALL_CORES ?= 15
 signoff:
-	$(MAKE) tile
+	$(MAKE) tile NUM_CORES=$(ALL_CORES) CPUS=$(ALL_CPUS)
 	mkdir -p $(BUILD)/logs
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/sch_tile.toml -j $(SIGNOFF_CORES) --record \
 		>$(BUILD)/logs/signoff_sch_tile.log 2>&1 & tile_signoff=$$!; \
