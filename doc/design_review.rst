@@ -6,8 +6,8 @@ only the requirements and the plan and worked concrete cases, each looking for o
 failure across the whole design: ordinary operation, limits, errors and mode changes, and the
 budgets. Each finding was checked against the plan and the plan was fixed. Rows 9 and 10 are
 cases found later and handled the same way. Every row names the bench run, directed case or
-flow run that covers it. The runs on the routed design are tile-route-5 with its ECO and
-top-route-4 to top-route-6 (runs/).
+flow run that covers it. The runs on the routed design are tile-route-5 with its ECO,
+top-route-4 to top-route-6, and tile-route-7 with top-route-7 of make signoff (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +67,10 @@ top-route-4 to top-route-6 (runs/).
      - Budget before derating of 260 ps trunk, 40 ps gate and 230 ps in the tile, 530 ps in all
        and 557 ps derated.
      - skew and insertion delay script on flat timing at SS with derates (``make
-       check-flat-timing``): on tile-route-5 with its ECO and top-route-6, insertion 527.9 ps
-       and skew 89.5 ps over both levels (limits 595 and 100 ps, met); top-route-5 had missed
-       skew by 0.9 ps and top-route-4 by 31 ps.
+       check-flat-timing``): on tile-route-7 and top-route-7 (make signoff), insertion 558.9 ps
+       (limit 595 ps, met) and skew 101.6 ps over both levels (limit 100 ps, **missed** by
+       1.6 ps, signoff/pending); on tile-route-5 with its ECO and top-route-6, 527.9 ps and
+       89.5 ps, met; top-route-5 had missed skew by 0.9 ps and top-route-4 by 31 ps.
    * - 6
      - User 5 is present in set 1 (bank 0) and absent in set 2 (bank 1). Bank 1's word for it
        is unknown, and a tile that picks words by the subband field in the data may keep set 1's

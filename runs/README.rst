@@ -184,6 +184,28 @@ SerDes notch hatched).
      - 68.5%
      - tile_route_6.rst
 
+   * - tile-route-7
+     - sch_tile
+     - GDS and sign-off (SIGNOFF PASS, 27 checks), the tile stage of make signoff from a clean checkout of c11246c, fifteen threads
+     - +13.9 at sign-off
+     - 0
+     - +8.8 at sign-off (FF)
+     - 0 (global route)
+     - 0 (router after nine passes, the kit's deck)
+     - 68.5%
+     - make_signoff_7.rst
+
+   * - top-route-7
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 29 checks), the top stage of the same make signoff, on tile-route-7's views
+     - +43.5 at sign-off; +43.5 flat over both levels
+     - 0
+     - +3.0 at sign-off; +1.8 flat (FF)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck)
+     - 2,201.8 own cells
+     - make_signoff_7.rst
+
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 
@@ -191,4 +213,5 @@ Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_p
 tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing), sch_top_cts_2.png (run
 top-route-2 after the clock tree, with the tile gates at the tiles' clock pins), sch_top_cts_3.png
 (run top-route-3 after the clock tree, trunk in green), sch_top_final_4.png (run top-route-4
-routed) and sch_top_final_5.png (run top-route-5 routed).
+routed), sch_top_final_5.png (run top-route-5 routed), and sch_tile_final_7.png and sch_top_final_7.png
+(runs tile-route-7 and top-route-7 routed).

@@ -6,24 +6,22 @@ each subband whose beams can be served together, and sends one result word per s
 beam-weight block. It is one ASAP7 macro at 900 MHz: eight hardened subband tiles (`sch_tile`) and
 a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul SerDes.
 
-![Top after routing](runs/sch_top_final_5.png)
+![Top after routing](runs/sch_top_final_7.png)
 
-The top after routing (run top-route-5): tiles outlined, SRAMs orange, clock gates red, the
-tiles' clock trunk green, standard cells and fill blue. The tile after global routing is in
-runs/sch_tile_grt_5.png.
+The top after routing (run top-route-7): tiles outlined, SRAMs orange, clock gates red, the
+tiles' clock trunk green, standard cells and fill blue. The routed tile is in
+runs/sch_tile_final_7.png.
 
-**Status: both levels are signed off.** `signoff run signoff/sch_tile.toml` gives **SIGNOFF
-PASS** on run tile-route-6, the tile stage of `make signoff` from a clean checkout, whose scan
-stitch buffers the scan outputs itself (runs/tile_route_6.rst, runs/sch_tile_signoff.txt).
-`signoff run signoff/sch_top.toml` gives **SIGNOFF PASS** on run top-route-5, 29 checks with
-`levels`, DRC, LVS and IR drop among them (runs/sch_top_signoff.txt), and on run top-route-6,
-30 checks, made by the current clock tree step on tile-route-5's views (tile-route-5 carried an
-ECO stage since replaced by the stitch). Our flat timing of both levels, which `signoff` does not
-do, passes on top-route-6: skew 89.5 ps against 100 ps, insertion 527.9 ps against 595 ps
-(runs/top_route_6.rst). signoff/pending is empty. The top has not yet been signed off on
-tile-route-6's views: that `make signoff` reached the top's GDS and was stopped during the
-sign-off runs. A whole run takes more than seven hours here, most of it the tile's detailed
-routing.
+**Status: both levels are signed off by one `make signoff` from a clean checkout, whose own
+flat timing misses skew by 1.6 ps** (commit c11246c, runs/make_signoff_7.rst). It ran every stage of both levels to GDS, then `signoff run
+signoff/sch_tile.toml`: **SIGNOFF PASS**, 27 checks (run tile-route-7,
+runs/sch_tile_signoff.txt), and `signoff run signoff/sch_top.toml`: **SIGNOFF PASS**, 29 checks
+with `levels`, DRC, LVS and IR drop among them (run top-route-7, runs/sch_top_signoff.txt), and
+then our own checks. Of these, **flat timing fails on skew**: 101.6 ps over the registers of
+both levels against 100 ps, the top register `u_tile_clock_ctl/enable[7]` 1.6 ps past the window
+(signoff/pending); setup, hold and insertion pass. make stopped there, before the power ratios,
+which have not been run on this build; their figures below are from top-route-5. The run took 5 h 38 min on fifteen cores,
+of which the tile's detailed routing 2 h 35 min.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -32,21 +30,21 @@ report, a review row or a failing test.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps (tile-route-6; +15.6 ps on tile-route-5 with ECO); top: +44.6 ps at sign-off; both levels flat: +44.6 ps | tile-route-5 with ECO, top-route-5, `make check-flat-timing` |
-| hold at SS and FF | met | tile +4.7 ps, top +11.2 ps at sign-off; flat +5.4 ps (FF) | same |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +43.5 ps at sign-off; both levels flat: +43.5 ps | tile-route-7 and top-route-7 (`make signoff`), `make check-flat-timing` |
+| hold at SS and FF | met | tile +8.8 ps, top +3.0 ps at sign-off; flat +1.8 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
-| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-5 with ECO and top-route-5 |
+| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-7 and top-route-7 |
 | SLVT share per level | 25% | 0.6% at both levels | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
 | scan shift through every chain | all chains | tile 4 chains, 3,817 flops; top 8 chains, 33,049 flops; all shift | `make check-scan-shift` and `make check-scan-shift-top` with `LEVEL_STAGE=6_final` on the routed levels |
-| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.4% routed) | tile-route-5 |
+| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-7 |
 | channels between tiles | 12 um | at most 12 um | top-route-5 |
-| insertion delay from `clk_core`, SS with derate | 595 ps | 527.9 ps, met (540.3 ps on top-route-5) | flat timing (`scripts/flat_timing.sh`) on tile-route-5 with ECO and top-route-6 |
-| skew over all registers of both levels | 100 ps | 89.5 ps, met (100.9 ps on top-route-5, 131.0 ps on top-route-4) | same |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.28% (0.31% on tile-route-6); top 0.95% VSS, 0.99% VDD | sign-off of tile-route-5 with ECO and top-route-5 |
-| idle and two-subband power | 15%, 35% of full load | 10.71%, 33.73% | `make check-power` on tile-route-5 with ECO and top-route-5 |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 558.9 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-7 and top-route-7 |
+| skew over all registers of both levels | 100 ps | **101.6 ps, missed** (89.5 ps on top-route-6, 100.9 ps on top-route-5), signoff/pending | same |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31% VSS, 0.25% VDD; top 0.95% VSS, 0.98% VDD | sign-off of tile-route-7 and top-route-7 |
+| idle and two-subband power | 15%, 35% of full load | 10.71%, 33.73% | `make check-power` on tile-route-5 with ECO and top-route-5; not yet on top-route-7, where make signoff stopped before it |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
 timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
@@ -94,4 +92,4 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make check-floorplan` | our own floorplan and scan check of the placed levels |
 | `make check-own`, `make check-own-bad` | our own checks on the build, and each of them failing on its bad input |
 | `make check-flat-timing`, `make check-power` | flat timing of both levels and the power ratios, on the outputs of the `signoff` runs |
-| `make signoff` | the whole run: the tile to GDS and its views, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv |
+| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. About 5 h 40 min on this machine's fifteen cores (runs/make_signoff_7.rst) |
