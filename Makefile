@@ -132,7 +132,8 @@ ci:
 # detailed routing is most of the run's time); then the tile's sign-off on the cores that the
 # top's flow leaves free (SIGNOFF_CPUS) while the top is laid out on eight; then the top's
 # sign-off on all cores, and our own checks. A failure of either branch fails the run once both
-# have ended. The tile's routing here is on fifteen threads, so it differs from `make tile`'s.
+# have ended. Every own check runs even after one has failed (make -k), and any failure fails
+# the run. The tile's routing here is on fifteen threads, so it differs from `make tile`'s.
 SIGNOFF_CPUS ?= 8-14
 SIGNOFF_CORES ?= 7
 ALL_CPUS ?= 0-14
@@ -148,7 +149,7 @@ signoff:
 	[ $$top -eq 0 ] || { echo "signoff: the top's flow failed"; exit 1; }; \
 	[ $$tile -eq 0 ] || { echo "signoff: the tile's sign-off failed"; exit 1; }
 	taskset -c $(ALL_CPUS) signoff run signoff/sch_top.toml -j $(ALL_CORES) --record
-	$(MAKE) check-own check-scan-shift-top check-flat-timing check-power LEVEL_STAGE=6_final
+	$(MAKE) -k check-own check-scan-shift-top check-flat-timing check-power LEVEL_STAGE=6_final
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/lint

@@ -240,7 +240,11 @@ proc trunk_balance {} {
     set changed 0
     foreach pair $::trunk_gates arrival $arrivals {
       set gate [lindex $pair 1]
-      set count [expr {round(($target - $arrival) / $step)}]
+      # Every tile pin at or after the target (within 3 ps), since the tiles' earliest
+      # registers bound skew from below. With each count rounded to the nearest, the earliest
+      # register of both levels was u_tile3's, whose clock pin came at 265.6 ps against
+      # u_tile0's 287.1 ps (runs tile-route-7 and top-route-7, routed, SS).
+      set count [expr {max(0, int(ceil(($target - 3.0 - $arrival) / $step)))}]
       for {set i 0} {$i < $count} {incr i} {
         trunk_pad $gate/CLK clk_trunk_pad[incr ::trunk_pads]
         set changed 1
@@ -354,6 +358,7 @@ proc trunk_split_long_leaves {} {
     }
     set index 0
     set lone 0
+    set far 0
     foreach group [trunk_sink_groups $points $count] {
       set name clkbuf_split_[incr ::trunk_splits]
       set buffer [odb::dbInst_create $block $master $name]
@@ -363,6 +368,24 @@ proc trunk_split_long_leaves {} {
       [$buffer findITerm Y] connect $output
       set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]]] / [llength $group])}]
       set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]]] / [llength $group])}]
+      # A lone register far from the parent's driver gets its buffer on the way there, so that
+      # neither wire is long: at the register, the parent's wire ran 199 um to the buffer of
+      # u_tile_clock_ctl/enable[7] (207 ps of slew at its input, routed, SS), and that register
+      # was the latest of both levels in flat timing of run top-route-7. The buffer goes half
+      # way, but no further from the register than twice the span: half way, that register's
+      # clock slew was 77 ps in the placement estimate at SS, and three fifths of the way
+      # 69 ps (make top-cts-experiment on top-route-7's placement; sign-off's limit is 60 ps
+      # at TT).
+      if {[llength $group] == 1} {
+        lassign [[[$parent getFirstOutput] getInst] getLocation] px py
+        set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$distance > 2 * $span * $units} {
+          set fraction [expr {max(0.5, 1.0 - 2 * $span * $units / double($distance))}]
+          set cx [expr {round($px + $fraction * ($cx - $px))}]
+          set cy [expr {round($py + $fraction * ($cy - $py))}]
+          incr far
+        }
+      }
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
       foreach p $group {
@@ -375,8 +398,8 @@ proc trunk_split_long_leaves {} {
         incr lone
       }
     }
-    utl::info FLW 924 [format "%s: %d registers over %.0f ps of clock slew, %.0f um across, split in %d, %d of them single registers." \
-      [$net getName] [llength $terms] $limit $hpwl $index $lone]
+    utl::info FLW 924 [format "%s: %d registers over %.0f ps of clock slew, %.0f um across, split in %d, %d of them single registers (%d with the buffer on the way)." \
+      [$net getName] [llength $terms] $limit $hpwl $index $lone $far]
     # A leaf left without loads goes, with its buffer.
     set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     if {![llength $loads]} {
