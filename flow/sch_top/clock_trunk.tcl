@@ -369,18 +369,28 @@ proc trunk_split_long_leaves {} {
       set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]]] / [llength $group])}]
       set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]]] / [llength $group])}]
       # A lone register far from the parent's driver gets its buffer on the way there, so that
-      # neither wire is long: at the register, the parent's wire ran 199 um to the buffer of
-      # u_tile_clock_ctl/enable[7] (207 ps of slew at its input, routed, SS), and that register
-      # was the latest of both levels in flat timing of run top-route-7. The buffer goes half
-      # way, but no further from the register than twice the span: half way, that register's
-      # clock slew was 77 ps in the placement estimate at SS, and three fifths of the way
-      # 69 ps (make top-cts-experiment on top-route-7's placement; sign-off's limit is 60 ps
-      # at TT).
+      # the parent's wire stays short: with the buffer at the register, that wire ran 199 um to
+      # the buffer of u_tile_clock_ctl/enable[7] (207 ps of slew at its input, routed, SS), and
+      # that register was the latest of both levels in flat timing of run top-route-7. The
+      # buffer goes half way, but no further from the register than twice the span. There
+      # (run top-route-8) the register was 35 ps earlier, but the 84 um wire from the buffer,
+      # routed on M2 to M4, took its clock slew from 18 ps to 67 ps at SS and 64.1 ps at TT in
+      # sign-off (limit 60 ps); the placement estimate had given 55 ps at SS. So the register
+      # also gets a buffer of its own beside it, driven by the first, unless the lone sink is a
+      # buffer itself. Moving the first buffer 30 um from the register instead lengthened the
+      # parent's wire and put the parent's other registers 13 ps later in the estimate (make
+      # top-cts-experiment on the same placement).
+      set near ""
       if {[llength $group] == 1} {
         lassign [[[$parent getFirstOutput] getInst] getLocation] px py
         set distance [expr {abs($px - $cx) + abs($py - $cy)}]
         if {$distance > 2 * $span * $units} {
           set fraction [expr {max(0.5, 1.0 - 2 * $span * $units / double($distance))}]
+          # A buffer already drives its own wire (repair_design's wire buffers on long leaves).
+          set sink [[[lindex $group 0 2] getInst] getMaster]
+          if {![string match BUF* [$sink getName]]} {
+            set near [list $cx $cy]
+          }
           set cx [expr {round($px + $fraction * ($cx - $px))}]
           set cy [expr {round($py + $fraction * ($cy - $py))}]
           incr far
@@ -388,6 +398,16 @@ proc trunk_split_long_leaves {} {
       }
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
+      if {$near ne ""} {
+        set second [odb::dbInst_create $block $master ${name}_near]
+        set near_net [odb::dbNet_create $block ${name}_near_net]
+        $near_net setSigType CLOCK
+        [$second findITerm A] connect $output
+        [$second findITerm Y] connect $near_net
+        $second setLocation {*}$near
+        $second setPlacementStatus PLACED
+        set output $near_net
+      }
       foreach p $group {
         set term [lindex $p 2]
         $term disconnect
