@@ -206,6 +206,17 @@ SerDes notch hatched).
      - 2,201.8 own cells
      - make_signoff_7.rst
 
+   * - top-route-8
+     - sch_top
+     - GDS and sign-off (SIGNOFF FAIL: clock slew 64.1 ps at TT on one register, limit 60), top-route-7 again from the clock tree at commit 818417a
+     - +55.3 at sign-off; +40.4 flat over both levels
+     - 0
+     - +11.2 at sign-off; +8.8 flat (FF)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck)
+     - 2,179.0 own cells
+     - top_route_8.rst
+
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 
