@@ -498,8 +498,10 @@ that already has less than a cycle.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder runs at both levels with the clock wires estimated on M5, where they are
-routed, instead of the platform's generic clock wire. At the top, each tile's gate and its enable
+The tree builder runs at both levels with the clock wires estimated on M5 instead of the
+platform's generic clock wire. The router does not hold leaf wires to M5: in run top-route-8
+an 84 um leaf wire ran on M2 to M4 and gave its register 64 ps of clock slew at TT, against
+55 ps at SS in the estimate. At the top, each tile's gate and its enable
 register are placed at the tile's clock pin after global placement. The SRAM clock pins are taken
 off the clock net before the tree is built and are then joined to the nearest leaf of the ungated
 register tree, so that each SRAM is clocked with the registers around it. The tree builder reads
