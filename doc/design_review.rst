@@ -7,7 +7,8 @@ failure across the whole design: ordinary operation, limits, errors and mode cha
 budgets. Each finding was checked against the plan and the plan was fixed. Rows 9 and 10 are
 cases found later and handled the same way. Every row names the bench run, directed case or
 flow run that covers it. The runs on the routed design are tile-route-5 with its ECO,
-top-route-4 to top-route-6, and tile-route-7 with top-route-7 of make signoff (runs/).
+top-route-4 to top-route-9, and tile-route-7 and tile-route-8 with the top runs of make signoff
+(runs/).
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +68,10 @@ top-route-4 to top-route-6, and tile-route-7 with top-route-7 of make signoff (r
      - Budget before derating of 260 ps trunk, 40 ps gate and 230 ps in the tile, 530 ps in all
        and 557 ps derated.
      - skew and insertion delay script on flat timing at SS with derates (``make
-       check-flat-timing``): on tile-route-7 and top-route-7 (make signoff), insertion 558.9 ps
-       (limit 595 ps, met) and skew 101.6 ps over both levels (limit 100 ps, **missed** by
-       1.6 ps, signoff/pending); on tile-route-5 with its ECO and top-route-6, 527.9 ps and
-       89.5 ps, met; top-route-5 had missed skew by 0.9 ps and top-route-4 by 31 ps.
+       check-flat-timing``): on tile-route-8 and top-route-9 (make signoff), insertion 553.1 ps
+       (limit 595 ps, met) and skew 92.2 ps over both levels (limit 100 ps, met); top-route-8
+       gave 86.2 ps, top-route-7 had missed skew by 1.6 ps, top-route-5 by 0.9 ps and
+       top-route-4 by 31 ps.
    * - 6
      - User 5 is present in set 1 (bank 0) and absent in set 2 (bank 1). Bank 1's word for it
        is unknown, and a tile that picks words by the subband field in the data may keep set 1's

@@ -217,6 +217,28 @@ SerDes notch hatched).
      - 2,179.0 own cells
      - top_route_8.rst
 
+   * - tile-route-8
+     - sch_tile
+     - GDS and sign-off (SIGNOFF PASS, 27 checks), the tile stage of make signoff from a clean checkout of 818417a, fifteen threads
+     - +13.9 at sign-off
+     - 0
+     - +8.8 at sign-off (FF)
+     - 0 (global route)
+     - 0 (router, the kit's deck)
+     - 68.5%
+     - make_signoff_9.rst
+
+   * - top-route-9
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 29 checks), the top stage of the same make signoff at 5c99555; all own checks pass
+     - +42.9 at sign-off; +42.9 flat over both levels
+     - 0
+     - +11.3 at sign-off; +8.8 flat (FF)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck)
+     - 2,185.0 own cells
+     - make_signoff_9.rst
+
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
 

@@ -12,16 +12,16 @@ The top after routing (run top-route-7): tiles outlined, SRAMs orange, clock gat
 tiles' clock trunk green, standard cells and fill blue. The routed tile is in
 runs/sch_tile_final_7.png.
 
-**Status: both levels are signed off by one `make signoff` from a clean checkout, whose own
-flat timing misses skew by 1.6 ps** (commit c11246c, runs/make_signoff_7.rst). It ran every stage of both levels to GDS, then `signoff run
-signoff/sch_tile.toml`: **SIGNOFF PASS**, 27 checks (run tile-route-7,
-runs/sch_tile_signoff.txt), and `signoff run signoff/sch_top.toml`: **SIGNOFF PASS**, 29 checks
-with `levels`, DRC, LVS and IR drop among them (run top-route-7, runs/sch_top_signoff.txt), and
-then our own checks. Of these, **flat timing fails on skew**: 101.6 ps over the registers of
-both levels against 100 ps, the top register `u_tile_clock_ctl/enable[7]` 1.6 ps past the window
-(signoff/pending); setup, hold and insertion pass. make stopped there, before the power ratios,
-which have not been run on this build; their figures below are from top-route-5. The run took 5 h 38 min on fifteen cores,
-of which the tile's detailed routing 2 h 35 min.
+**Status: both levels are signed off, and every own check passes, in one `make signoff` from a
+clean checkout** (runs/make_signoff_9.rst): commit 818417a for the tile stage, brought to
+5c99555 (a change of flow/sch_top/clock_trunk.tcl only) before the top stage began. It ran every
+stage of both levels to GDS, then `signoff run signoff/sch_tile.toml`: **SIGNOFF PASS**, 27
+checks (run tile-route-8), and `signoff run signoff/sch_top.toml`: **SIGNOFF PASS**, 29 checks
+with `levels`, DRC, LVS and IR drop among them (run top-route-9), and then all our own checks:
+four-state, clock gating, SLVT share, scan shift, flat timing (skew 92.2 ps against 100 ps) and
+the power ratios. make exited 0 after 5 h 47 min on fifteen cores. signoff/pending holds no row.
+The sign-off logs in runs/sch_tile_signoff.txt and runs/sch_top_signoff.txt are of the previous
+run (tile-route-7, top-route-7); runs/signoff.csv is this run's.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -30,21 +30,22 @@ report, a review row or a failing test.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +43.5 ps at sign-off; both levels flat: +43.5 ps | tile-route-7 and top-route-7 (`make signoff`), `make check-flat-timing` |
-| hold at SS and FF | met | tile +8.8 ps, top +3.0 ps at sign-off; flat +1.8 ps (FF) | same |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +42.9 ps at sign-off; both levels flat: +42.9 ps | tile-route-8 and top-route-9 (`make signoff`), `make check-flat-timing` |
+| hold at SS and FF | met | tile +8.8 ps, top +11.3 ps at sign-off; flat +8.8 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
-| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-7 and top-route-7 |
-| SLVT share per level | 25% | 0.6% at both levels | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
+| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-8 and top-route-9 |
+| SLVT share per level | 25% | tile 0.6%, top 0.7%, block 0.6% | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
 | scan shift through every chain | all chains | tile 4 chains, 3,817 flops; top 8 chains, 33,049 flops; all shift | `make check-scan-shift` and `make check-scan-shift-top` with `LEVEL_STAGE=6_final` on the routed levels |
-| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-7 |
+| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-8 |
+| logic cells (the plan's estimate, no limit) | tile about 24,000, top about 12,000, about 204,000 placed | tile 16,909, top 9,910; 145,182 logic and 172,095 placed cells over both levels, with NUM_USERS at its largest legal value, 32 | sign-off of tile-route-8 and top-route-9, `make check-vt-share` |
 | channels between tiles | 12 um | at most 12 um | top-route-5 |
-| insertion delay from `clk_core`, SS with derate | 595 ps | 558.9 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-7 and top-route-7 |
-| skew over all registers of both levels | 100 ps | **101.6 ps, missed** (89.5 ps on top-route-6, 100.9 ps on top-route-5), signoff/pending | same |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31% VSS, 0.25% VDD; top 0.95% VSS, 0.98% VDD | sign-off of tile-route-7 and top-route-7 |
-| idle and two-subband power | 15%, 35% of full load | 10.71%, 33.73% | `make check-power` on tile-route-5 with ECO and top-route-5; not yet on top-route-7, where make signoff stopped before it |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 553.1 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-8 and top-route-9 |
+| skew over all registers of both levels | 100 ps | 92.2 ps, met (86.2 ps on top-route-8, 101.6 ps on top-route-7) | same |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31%, top 0.98% (worst rail of each) | sign-off of tile-route-8 and top-route-9 |
+| idle and two-subband power | 15%, 35% of full load | 11.49%, 34.30% | `make check-power` in make signoff, tile-route-8 and top-route-9 |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
 timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
@@ -92,4 +93,4 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make check-floorplan` | our own floorplan and scan check of the placed levels |
 | `make check-own`, `make check-own-bad` | our own checks on the build, and each of them failing on its bad input |
 | `make check-flat-timing`, `make check-power` | flat timing of both levels and the power ratios, on the outputs of the `signoff` runs |
-| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. About 5 h 40 min on this machine's fifteen cores (runs/make_signoff_7.rst) |
+| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. About 5 h 45 min on this machine's fifteen cores (runs/make_signoff_9.rst); every own check runs even after one fails, and any failure fails the run |
