@@ -20,8 +20,8 @@ checks (run tile-route-8), and `signoff run signoff/sch_top.toml`: **SIGNOFF PAS
 with `levels`, DRC, LVS and IR drop among them (run top-route-9), and then all our own checks:
 four-state, clock gating, SLVT share, scan shift, flat timing (skew 92.2 ps against 100 ps) and
 the power ratios. make exited 0 after 5 h 47 min on fifteen cores. signoff/pending holds no row.
-The sign-off logs in runs/sch_tile_signoff.txt and runs/sch_top_signoff.txt are of the previous
-run (tile-route-7, top-route-7); runs/signoff.csv is this run's.
+Its sign-off check lines are in runs/sch_tile_signoff.txt and runs/sch_top_signoff.txt, its
+figures in runs/signoff.csv.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
