@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.033]
 [[goal]]
 figure = "bench_max_tile_latency"  # cycles from a subband's last record to its selection ready
 max = 560
+
+[[goal]]
+figure = "die_area_um2"            # outline from 58% starting utilization at RTL freeze (86.8 x 58.6 um)
+max = 5100

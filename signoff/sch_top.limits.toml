@@ -45,3 +45,7 @@ max = 900
 [[goal]]
 figure = "bench_max_slot_latency"  # cycles from a slot marker to that set's last result word
 max = 1150
+
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L at RTL freeze: 58% tiles, 12 um channels, hub strip (343.6 x 201.7 um)
+max = 69400
