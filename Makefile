@@ -181,6 +181,20 @@ check-scan-shift:
 check-scan-shift-top:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --level sch_top --stage $(LEVEL_STAGE) --simulator verilator
 
+# The worst setup paths at SS and hold paths at FF of each level, from its sign-off outputs,
+# for the run record. A report, not a check.
+.PHONY: closure-paths
+closure-paths:
+	mkdir -p $(BUILD)/checks/closure_paths
+	for level in sch_tile sch_top; do for corner in SS FF; do \
+		LEVEL=$$level CORNER=$$corner BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) timeout 1800 \
+			sta -no_splash -no_init -threads 1 -exit scripts/closure_paths.tcl \
+			>$(BUILD)/checks/closure_paths/$${level}_$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	head -q -n 6 $(BUILD)/checks/closure_paths/*_SS.log; head -q -n 4 $(BUILD)/checks/closure_paths/*_FF.log; \
+	exit $$status
+
 expect_failure = output=$$($(2) 2>&1) && { echo "$$output"; echo "the check passed a bad input"; exit 1; }; \
 	echo "$$output"; grep -qF -- '$(1)' <<<"$$output" || { echo "expected message: $(1)"; exit 1; }
 

@@ -7,9 +7,12 @@ candidate records and the configuration that applies to them. The top keeps the 
 bank, broadcasts it to eight subband tiles, collects one word for every scheduled user into a
 result bank and drains those words to the beam-weight block.
 
-The block is one ASAP7 macro at 900 MHz (``clk_core``, 1.111 ns) of about 204k cells. It holds
-eight copies of ``sch_tile`` (about 24k cells each, hardened once) and the top's own logic in
-``sch_top`` (about 12k cells) with four SRAMs. The ports, packet and word formats and the outcome
+The block is one ASAP7 macro at 900 MHz (``clk_core``, 1.111 ns). It holds eight copies of
+``sch_tile`` (hardened once) and the top's own logic in ``sch_top`` with four SRAMs. At
+``NUM_USERS`` = 32 the routed tile has 16,909 logic cells and the top 9,910 of its own, so the
+block has 145,182 logic cells and 172,095 placed cells over both levels (runs tile-route-8 and
+top-route-9). The first estimate was about 24k cells per tile, 12k at the top and 204k in all.
+Trial synthesis corrected it, and ``NUM_USERS`` is already at its largest legal value. The ports, packet and word formats and the outcome
 of every corner case are given in "Elderberry-SCH interface" and are not repeated here. The
 Python reference model in model/ implements the algorithm below.
 
@@ -73,11 +76,11 @@ Levels
      - one
      - ingress, record banks, broadcaster, broadcast bus, collector, result banks, drain, tile
        clock control, reset synchronizer
-     - about 12k cells of its own logic, four SRAMs
+     - 9,910 logic cells of its own (first estimate 12k), four SRAMs
    * - ``sch_tile``
      - ``u_tile0`` to ``u_tile7``
      - evaluation of subband k in ``u_tile{k}`` (``tile_id`` tied to k)
-     - about 24k cells, hardened once, placed eight times
+     - 16,909 logic cells (first estimate 24k), hardened once, placed eight times
 
 The tile is instantiated with ``NUM_USERS`` as its only parameter. Every tile input and output is
 registered inside the tile, so every path across the top runs from register to register.
@@ -310,9 +313,10 @@ Sizing parameter
 ----------------
 
 ``NUM_USERS`` is the number of candidates per subband, a parameter of both levels, legal from 24
-to 32. Every figure in this note is given at 32. The value is chosen after trial synthesis of the
-tile as the one that comes nearest 24k cells per tile, and the choice, with the cell counts of
-the trials, is recorded in runs/. The tile scales roughly with ``NUM_USERS`` squared through the
+to 32. Every figure in this note is given at 32. The value was chosen after trial synthesis of
+the tile as the one that comes nearest the first estimate of 24k cells per tile, and the trials'
+cell counts are recorded in runs/. Even at 32 the tile stays below that estimate (16,909 logic
+cells routed), so the measured size replaces it. The tile scales roughly with ``NUM_USERS`` squared through the
 matrices.
 
 Cycle budget

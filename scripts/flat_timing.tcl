@@ -289,6 +289,34 @@ if {$dump ne ""} {
   close $stream
 }
 
+# CLOCK PINS
+# For the record: the late arrival at each tile's clock pin, taken at the first cell the pin
+# drives, and the earliest and latest register of each level.
+if {$mode eq "func" && $corner eq "SS"} {
+  foreach name $linked {
+    set arrival ""
+    foreach pin [get_pins -of_objects [get_nets $name/clk_core]] {
+      if {[$pin is_hierarchical] || [sta::pin_direction $pin] ne "input"} continue
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path ne "NULL"} {
+        set arrival [format %.1f [expr {([$path arrival] - [$clock time rise]) * 1e12}]]
+        break
+      }
+    }
+    puts "clock pin $name [expr {$arrival eq "" ? "none" : "$arrival ps"}]"
+  }
+  foreach level [concat top $linked] {
+    set own [lmap entry $latencies {
+      if {[regexp {^(u_tile\d)/} [lindex $entry 1] -> tile] ? $tile ne $level : $level ne "top"} continue
+      set entry
+    }]
+    if {![llength $own]} continue
+    set own [lsort -real -index 0 $own]
+    puts [format "registers %s earliest %.1f ps (%s) latest %.1f ps (%s)" $level {*}[lindex $own 0] \
+      {*}[lindex $own end]]
+  }
+}
+
 if {$mode eq "func" && $corner eq "SS" && [llength $latencies]} {
   set sorted [lsort -real -index 0 $latencies]
   lassign [lindex $sorted 0] earliest first
