@@ -4,7 +4,7 @@ Elderberry-SCH design review
 The plan was reviewed once, before design work, by reviewers who had no part in it. They read
 only the requirements and the plan and worked concrete cases, each looking for one kind of
 failure across the whole design: ordinary operation, limits, errors and mode changes, and the
-budgets. Each finding was checked against the plan and the plan was fixed. Rows 9 and 10 are
+budgets. Each finding was checked against the plan and the plan was fixed. Rows 9 to 11 are
 cases found later and handled the same way. Every row names the bench run, directed case or
 flow run that covers it. The runs on the routed design are tile-route-5 with its ECO,
 top-route-4 to top-route-9, and tile-route-7 and tile-route-8 with the top runs of make signoff
@@ -117,6 +117,28 @@ top-route-4 to top-route-9, and tile-route-7 and tile-route-8 with the top runs 
      - Table, threshold and mask are kept per bank, and a newly opened bank's copy is loaded
        from the preceding set.
      - ``sch_top`` ``config``
+   * - 11
+     - Mutation testing leaves five survivors, and no bench port of their level shows any of
+       them under inputs that the interface allows.
+     - low
+     - None, since each mutant changes nothing that the interface fixes, and the design stays
+       as it is. With ``pull_end`` stuck at 1 in the select term (top mutant 13,
+       rtl/top/collector.sv:254) the collector selects the next tile while the current one is
+       still pulled. That tile has not been pulled, so its outputs are 0, and a set's words can
+       leave up to four cycles earlier in the same order and with the same contents. The
+       specification bounds the slot latency but does not fix the cycle of each word. Without
+       the synchronizer term in the tile gate enables (top mutant 18,
+       rtl/top/tile_clock_ctl.sv:29) each gate opens one edge later at the start of a reset,
+       and every tile still sees an edge with its reset asserted. The inverted test enable of
+       tile 1's gate (top mutant 23, rtl/common/clock_gate.sv:9) lets that clock run in every
+       functional cycle, which costs power but changes no word or cycle, and matters only in
+       shift, where the chains are stitched by the flow. The present bit of a tile's second
+       read port stuck at 1 (tile mutant 98 and top mutant 109, rtl/tile/cand_regfile.sv:49)
+       makes the tile evaluate pairs with an absent user. The elimination rounds read C and M
+       only through the remaining set, which never holds an absent user, so no selection,
+       count or word changes.
+     - ``signoff`` mutants at both levels (tile 30 of 30 and 19 of 20 control, top 27 of 30
+       and 19 of 20 control, all above the bars); the five are listed there as survivors
 
 The review also gave figures that are not faults and are kept for the design. With the rounds
 bounded at half the users, a tile is ready about 489 cycles after its last record, the last word

@@ -55,10 +55,13 @@ timing use each level's extracted parasitics.
 The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um;
 the top's core is 66.2% used after routing (top-route-5 sign-off).
 
-Mutation testing kills 30 of 30 tile mutants and 27 of 30 top mutants. The three top survivors
-change nothing at the ports: the reset term and one test enable of the tile clock gates, and an
-early select in the collector. A bench check on the tiles' clock pins caught the first two, but
-a bench may not look inside the design, so they stay as survivors.
+Mutation testing catches 30 of 30 tile mutants and 19 of 20 of its control mutants, and 27 of
+30 top mutants and 19 of 20 of its control mutants. No bench port of their level can show the
+five survivors, so they stay listed (doc/design_review.rst, row 11). Four change nothing at the
+ports: the present bit of a tile's second read port stuck at 1 (tile 98, top 109), the reset
+term of the tile gate enables (top 18) and the test enable of tile 1's gate (top 23). The early
+select in the collector (top 13) can only make a set's words leave a few cycles earlier, and
+the specification does not fix the cycle of each word.
 
 ## Layout of the repository
 
