@@ -149,7 +149,7 @@ signoff:
 	[ $$top -eq 0 ] || { echo "signoff: the top's flow failed"; exit 1; }; \
 	[ $$tile -eq 0 ] || { echo "signoff: the tile's sign-off failed"; exit 1; }
 	taskset -c $(ALL_CPUS) signoff run signoff/sch_top.toml -j $(ALL_CORES) --record
-	$(MAKE) -k check-own check-scan-shift-top check-flat-timing check-power LEVEL_STAGE=6_final
+	$(MAKE) -k check-own check-scan-shift-top check-flat-timing check-power handoff LEVEL_STAGE=6_final
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/lint
@@ -230,3 +230,119 @@ check-own-bad:
 	$(call expect_failure,missing tests/cases/flat_timing_bad/SS.spef,\
 		TOP_PARASITICS=tests/cases/flat_timing_bad WORK=$(BUILD)/checks/flat_timing_bad \
 		FLOW_HOME=$(FLOW_HOME) timeout 1800 sta -no_splash -no_init -exit scripts/flat_timing.tcl)
+
+# HAND-OFF
+# The views that chip integration takes of both levels, written from the routed databases and
+# the sign-off's outputs of one build (make signoff) into $(HANDOFF), and each read back once
+# in the tool that consumes it. Every tool run is a target of its own under work/, with its log
+# and time under logs/, at most HANDOFF_JOBS at a time. A run that fails leaves its read-back
+# rows out, and readback.txt then fails the target.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_JOBS ?= 3
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) HANDOFF=$(HANDOFF)
+HANDOFF_OPENROAD = openroad -no_splash -exit -threads 1
+HANDOFF_STA = sta -no_splash -exit -threads 1
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_READBACK := lef_sch_tile lef_sch_top gds \
+	$(foreach corner,$(HANDOFF_CORNERS),model_sch_tile_$(corner) model_sch_top_$(corner)) \
+	timing_sch_tile_func timing_sch_tile_shift timing_sch_top_func timing_sch_top_shift flat \
+	power_idle power_partial power_sustained
+handoff_row = printf '%-22s %-26s %-58s %s\n'
+
+# $(call handoff_run,NAME,SETTINGS,COMMAND)
+handoff_run = start=$$(date +%s); status=0; \
+	$(HANDOFF_ENV) ROWS=$(HANDOFF_WORK)/$(1).rows $(2) nice -n 10 timeout 1800 $(3) \
+		>$(HANDOFF)/logs/$(1).log 2>&1 || status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >>$(HANDOFF)/logs/times.txt; \
+	[ $$status -eq 0 ] || { grep -v 1212 $(HANDOFF)/logs/$(1).log | tail -5; echo "handoff: $(1) failed"; exit 1; }; \
+	touch $(HANDOFF_WORK)/$(1).done
+
+.PHONY: handoff handoff-runs handoff-bad
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sch_tile $(HANDOFF)/sch_top $(HANDOFF_WORK) $(HANDOFF)/logs
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-runs || status=$$?; \
+	{ $(handoff_row) view check result verdict; \
+	  for name in $(HANDOFF_READBACK); do \
+	    if [ -s $(HANDOFF_WORK)/$$name.rows ]; then cat $(HANDOFF_WORK)/$$name.rows; \
+	    else $(handoff_row) $$name run "no read-back, see logs/$$name.log" FAIL; fi; \
+	  done; } >$(HANDOFF)/readback.txt; \
+	cat $(HANDOFF)/readback.txt; \
+	echo "tool runs:"; sort -k2 -n -r $(HANDOFF)/logs/times.txt | sed 's/^/  /'; \
+	echo "make handoff took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ] || grep -qE ' FAIL$$' $(HANDOFF)/readback.txt; then echo "HANDOFF FAIL"; exit 1; fi; \
+	echo "HANDOFF PASS"
+
+handoff-runs: $(foreach name,$(HANDOFF_READBACK),$(HANDOFF_WORK)/$(name).done)
+
+# Copies: each level's GDS (the top's already holds the tile's layout) and the sign-off's
+# parasitics at each of its corners.
+$(HANDOFF_WORK)/copy_%.done:
+	cp $(call RESULTS,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(BUILD)/signoff/$*/parasitics/$$corner.spef $(HANDOFF)/$*/$*_$$corner.spef; \
+	done
+	touch $@
+
+# Netlists and abstracts
+$(HANDOFF_WORK)/layout_%.done:
+	$(call handoff_run,layout_$*,LEVEL=$*,$(HANDOFF_OPENROAD) scripts/handoff_layout.tcl)
+
+# Liberty, one corner per tool run. The top's views take the tile's of the same corner.
+$(HANDOFF_WORK)/liberty_sch_tile_%.done:
+	$(call handoff_run,liberty_sch_tile_$*,LEVEL=sch_tile CORNER=$*,$(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl)
+$(HANDOFF_WORK)/liberty_sch_top_%.done: $(HANDOFF_WORK)/liberty_sch_tile_%.done
+	$(call handoff_run,liberty_sch_top_$*,LEVEL=sch_top CORNER=$*,$(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl)
+
+# SDC by mode
+$(HANDOFF_WORK)/sdc_sch_tile_%.done:
+	$(call handoff_run,sdc_sch_tile_$*,LEVEL=sch_tile MODE=$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
+$(HANDOFF_WORK)/sdc_sch_top_%.done: $(HANDOFF_WORK)/liberty_sch_tile_SS.done
+	$(call handoff_run,sdc_sch_top_$*,LEVEL=sch_top MODE=$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
+
+# Power of the whole block in the bench's runs, on check-power's activity
+$(HANDOFF_WORK)/power_%.done: $(foreach level,sch_tile sch_top,$(HANDOFF_WORK)/layout_$(level).done \
+		$(HANDOFF_WORK)/copy_$(level).done) $(HANDOFF_WORK)/sdc_sch_top_func.done
+	$(call handoff_run,power_$*,RUN=$*,$(HANDOFF_STA) scripts/handoff_power.tcl)
+
+# READ-BACK
+$(HANDOFF_WORK)/lef_sch_tile.done: $(HANDOFF_WORK)/layout_sch_tile.done
+	$(call handoff_run,lef_sch_tile,LEVEL=sch_tile LEF=$(HANDOFF)/sch_tile/sch_tile.lef,\
+		$(HANDOFF_OPENROAD) scripts/handoff_lef.tcl)
+$(HANDOFF_WORK)/lef_sch_top.done: $(HANDOFF_WORK)/layout_sch_top.done $(HANDOFF_WORK)/layout_sch_tile.done
+	$(call handoff_run,lef_sch_top,LEVEL=sch_top LEF=$(HANDOFF)/sch_top/sch_top.lef,\
+		$(HANDOFF_OPENROAD) scripts/handoff_lef.tcl)
+$(HANDOFF_WORK)/gds.done: $(foreach level,sch_tile sch_top,$(HANDOFF_WORK)/copy_$(level).done \
+		$(HANDOFF_WORK)/layout_$(level).done)
+	$(call handoff_run,gds,,$(HANDOFF_PYTHON) scripts/handoff_gds.py)
+$(HANDOFF_WORK)/model_sch_tile_%.done: $(HANDOFF_WORK)/liberty_sch_tile_%.done \
+		$(HANDOFF_WORK)/layout_sch_tile.done $(HANDOFF_WORK)/sdc_sch_tile_func.done
+	$(call handoff_run,model_sch_tile_$*,LEVEL=sch_tile CORNER=$*,$(HANDOFF_STA) scripts/handoff_model.tcl)
+$(HANDOFF_WORK)/model_sch_top_%.done: $(HANDOFF_WORK)/liberty_sch_top_%.done \
+		$(HANDOFF_WORK)/layout_sch_top.done $(HANDOFF_WORK)/sdc_sch_top_func.done
+	$(call handoff_run,model_sch_top_$*,LEVEL=sch_top CORNER=$*,$(HANDOFF_STA) scripts/handoff_model.tcl)
+$(HANDOFF_WORK)/timing_sch_tile_%.done: $(HANDOFF_WORK)/sdc_sch_tile_%.done \
+		$(HANDOFF_WORK)/layout_sch_tile.done $(HANDOFF_WORK)/copy_sch_tile.done
+	$(call handoff_run,timing_sch_tile_$*,LEVEL=sch_tile MODE=$*,$(HANDOFF_STA) scripts/handoff_timing.tcl)
+$(HANDOFF_WORK)/timing_sch_top_%.done: $(HANDOFF_WORK)/sdc_sch_top_%.done \
+		$(HANDOFF_WORK)/layout_sch_top.done $(HANDOFF_WORK)/copy_sch_top.done
+	$(call handoff_run,timing_sch_top_$*,LEVEL=sch_top MODE=$*,$(HANDOFF_STA) scripts/handoff_timing.tcl)
+$(HANDOFF_WORK)/flat.done: $(HANDOFF_WORK)/model_sch_top_SS.done \
+		$(foreach level,sch_tile sch_top,$(HANDOFF_WORK)/layout_$(level).done $(HANDOFF_WORK)/copy_$(level).done)
+	$(call handoff_run,flat,,$(HANDOFF_STA) scripts/handoff_flat.tcl)
+
+# Each read-back must fail on its bad input: a LEF that lost a pin and a truncated Liberty file.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-bad:
+	mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/handoff_bad/missing_pin.sed $(HANDOFF)/sch_top/sch_top.lef >$(HANDOFF_BAD)/sch_top.lef
+	$(call expect_failure,no pin rec_valid,\
+		$(HANDOFF_ENV) LEVEL=sch_top LEF=$(HANDOFF_BAD)/sch_top.lef $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl)
+	sed -f tests/cases/handoff_bad/truncated_liberty.sed $(HANDOFF)/sch_tile/sch_tile_slow.lib \
+		>$(HANDOFF_BAD)/sch_tile_slow.lib
+	$(call expect_failure,sch_tile_slow.lib does not read,\
+		$(HANDOFF_ENV) LEVEL=sch_tile CORNER=SS LIBRARY=$(HANDOFF_BAD)/sch_tile_slow.lib \
+		$(HANDOFF_STA) scripts/handoff_model.tcl)

@@ -15,29 +15,73 @@ Outline
 
    * - item
      - first cut (um)
+     - routed, run top-route-9 (um)
    * - macro, width x height
      - 351 x 204
+     - 343.602 x 201.690
    * - notch for the SerDes, upper right
      - 140 x 71
+     - 137.430 x 70.470 (40.0% x 34.9%)
    * - notch's horizontal inner edge, from the south edge
      - 133
+     - 131.220
+   * - notch's vertical inner edge, from the west edge
+     - 211
+     - 206.172
 
-These sizes follow the tile's area, and the final outline is the one in the LEF abstract.
+The routed outline is the one in the LEF abstract. The notch is the floorplan's placement
+blockage, and no cell, wire or strap of the macro lies in it.
 
 Pins
 ----
+
+Signal pins of ``sch_top`` are 24 nm wide, on M4 at the west edge and on M5 elsewhere. The record
+pins reach 1.08 um into the macro from the notch's horizontal edge. Positions are the pins'
+places along their edge in run top-route-9.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
      - edge
-   * - ``rec_data[63:0]``, ``rec_valid``, ``rec_ready``
-     - the notch's horizontal inner edge, near its west end
+     - layer
+     - position (um)
+   * - ``rec_data[63:0]``, ``rec_ready``, ``rec_valid``
+     - the notch's horizontal inner edge (y = 131.220)
+     - M5
+     - x 207.2 to 242.7
    * - ``res_data[31:0]``, ``res_valid``, ``res_ready``
-     - south edge, between 204 and 249 um from the west edge at the first cut
-   * - ``clk_core``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - west edge
+     - south
+     - M5
+     - x 214.6 to 233.3
+   * - ``clk_core``
+     - west
+     - M4
+     - y 65.6
+   * - ``rst_n``, ``test_mode``
+     - west
+     - M4
+     - y 38.8, 38.9
+   * - ``scan_in[7:0]``
+     - west
+     - M4
+     - y 59.2 to 59.9
+   * - ``scan_out[7:0]``
+     - west
+     - M4
+     - y 71.4 to 142.2
+   * - ``scan_en``
+     - west
+     - M4
+     - y 158.6
+   * - ``VDD``, ``VSS``
+     - the M8 and M9 straps over the L
+     - M8, M9
+     - 1.6 um straps at a 5.4 um pitch for each rail
+
+The tile is 86.795 x 58.586 um (run tile-route-8). Every signal pin of ``sch_tile`` is on its
+north edge on M5, with ``clk_core`` at x = 43.4 um, and its supply pins are its eleven M6 straps
+for each rail.
 
 Clock
 -----
@@ -45,8 +89,11 @@ Clock
 The macro has one clock, ``clk_core``, at 900 MHz (1.111 ns) in ``func`` and 100 MHz in
 ``shift``. The insertion delay from the ``clk_core`` pin to any register is at most 595 ps at SS
 with the 5% late derate, to match the neighbouring blocks. We plan 530 ps before derating
-(557 ps derated). Skew over all registers in the macro is at most 100 ps. The clock latency of
-the macro will be given in its Liberty view.
+(557 ps derated). Skew over all registers in the macro is at most 100 ps. The Liberty views give
+the clock latency as clock tree path arcs on ``clk_core``. In ``sch_top_slow.lib`` the rising
+edge reaches the earliest clock sink after 224.4 ps and the latest after 503.8 ps, without
+derate. Flat timing of both levels at SS gives 553.1 ps of insertion delay with the late derate
+(runs tile-route-8 and top-route-9).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -137,34 +184,216 @@ cells.
 Hand-off views
 --------------
 
+Both levels are handed off as hard macros. ``make handoff`` writes their views into
+build/handoff/ from the routed databases and the sign-off outputs of one build, and
+``make signoff`` runs it as its last step. It needs nothing but that build, the flow's platform
+files and the installed tools. Each view is written in a tool run of its own, at most three at a
+time, and read back once in the tool that consumes it. The results go to build/handoff/readback.txt,
+and a read-back that fails or finds a view missing fails the target. On the build of runs
+tile-route-8 and top-route-9 it took 13 minutes on three threads, beside another full run.
+``make handoff-bad`` shows the read-back failing on a LEF without the pin ``rec_valid`` and on a
+truncated Liberty file (tests/cases/handoff_bad/).
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file in build/handoff/LEVEL/
      - content
      - corners or modes
-     - status
-   * - LEF abstract
-     - outline with the notch, pins, obstructions, VDD and VSS on M9
+   * - LEVEL.gds
+     - full layout, the SRAMs as empty cells
      -
-     - not built yet
-   * - Liberty
-     - timing model of ``sch_top``
+   * - LEVEL.lef
+     - abstract: outline, pins, obstructions, supply pins
+     -
+   * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - timing model from the routed netlist and its extracted parasitics
      - SS, TT, FF
-     - not built yet
-   * - GDS
-     - full layout, memories as empty cells
+   * - LEVEL.v, LEVEL.pg.v
+     - routed netlist with scan stitched, without and with supply pins
      -
-     - not built yet
-   * - netlist
-     - final Verilog netlist with scan stitched
-     -
-     - not built yet
-   * - SPEF
-     - extracted parasitics
+   * - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - extracted parasitics, as the sign-off uses them
      - SS, TT, FF
-     - not built yet
-   * - SDC
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
      - clock, port budgets and case analysis
      - ``func``, ``shift``
-     - not built yet
+   * - sch_top_power_idle.txt, sch_top_power_partial.txt, sch_top_power_sustained.txt
+     - power of the whole block by level and group
+     - TT
+
+Abstracts and the notch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A LEF macro's size is a rectangle, so ``sch_top.lef`` gives the bounding box as its size and the
+L as two rectangles on the OVERLAP layer. M1 to M7, the layers the top routes on, are obstructed
+by the same two rectangles, so no routing layer is obstructed in the notch and the SerDes macro
+can be placed there. M8 and M9 hold nothing but the supply straps, and these are the ``VDD`` and
+``VSS`` pins (135 and 133 shapes), so they carry no obstruction.
+
+Note that the kit's technology LEF has its OVERLAP layer commented out. A reader on the stock
+technology LEF drops the OVERLAP rectangles, and the L then shows only through the routing
+obstructions. The read-back uses a run-time copy of the technology LEF with the layer restored.
+
+``sch_tile.lef`` is the abstract that the top was placed with. Its signal pins are on M5, its
+supply pins on M6, and M1 to M6 are obstructed over the tile, so the top routes over it on M7.
+
+The top's GDS already holds the tile's layout, eight placements of the same cell as in
+``sch_tile.gds``. The kit's fakeram memories have no layout, so they stay as empty cells and
+their abstracts stand for them. Nothing is drawn in the notch, but two markers of the flow's
+stream cover it: the die area box on layer 235/0 spans the whole bounding box, and the notch's
+placement blockage is a box on layer 31/0. Both should be dropped before the SerDes is merged
+in.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` with one corner loaded, because with
+several corners the fast view gets the slow clock-to-output and hides hold at the next level.
+The views read the sign-off's parasitics of their corner, and the top's take the tile's view of
+the same corner. They are written from the project's constraints with ``scan_en`` left free, so
+the shift paths are modelled too, and with no driving cell on ``clk_core``, which
+``write_timing_model`` would otherwise add to every arc. The model carries no OCV derate, since
+``write_timing_model`` sets the SDC's derates aside. Integration applies its own.
+
+The tile's views have no arcs at the unconnected inputs ``bc_data[57:53]`` and
+``bc_data[63:61]`` or at the tied outputs ``sel_data[4:0]`` and ``sel_data[31:30]``.
+
+We compare ``sch_top_slow.lib`` with flat timing of both levels at SS from the hand-off's
+netlists and parasitics. Both are timed from the ``clk_core`` edge with the clock propagated,
+every port at 0, no uncertainty, and the SDC's input drivers and output load. A negative setup
+means that data may arrive after the clock edge at the pin, because of the clock's insertion
+delay. Figures are in ps from runs tile-route-8 and top-route-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - view
+     - flat
+     - flat with 5% derate
+   * - ``rec_data``
+     - setup, hold
+     - -163.3, 280.7
+     - -163.3, 280.7
+     - -129.5, 308.7
+   * - ``rec_valid``
+     - setup, hold
+     - -143.4, 300.8
+     - -143.4, 300.8
+     - -121.3, 330.6
+   * - ``res_ready``
+     - setup, hold
+     - -47.1, 293.2
+     - -47.1, 293.2
+     - -9.5, 321.8
+   * - ``rec_ready``
+     - clock to output, latest and earliest
+     - 862.9, 859.0
+     - 854.4, 597.0
+     - 897.1, 567.2
+   * - ``res_valid``
+     - clock to output, latest and earliest
+     - 868.4, 847.5
+     - 858.5, 630.5
+     - 901.5, 599.0
+   * - ``res_data``
+     - clock to output, latest and earliest
+     - 876.4, 833.5
+     - 866.5, 518.8
+     - 909.9, 492.9
+
+Setup and hold at the inputs agree to 0.1 ps. The latest clock to output of the view is 8 to
+10 ps later than flat, on the safe side. The view has a single arc for each output, taken from
+the latest path, so it gives the earliest clock to output up to 315 ps too late. Hold at a
+receiver of ``rec_ready`` or ``res_*`` must therefore not be taken from the view. The port
+budgets above hold instead: sign-off times the macro's outputs against a minimum outside delay
+of 0 from the mean clock arrival at its registers.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists are written from the routed databases. Cells without signal pins (taps, fill and
+decaps) are left out of both, as in the sign-off's netlists, and are in the GDS only. The
+netlist with supply pins links on the kit's LEFs with every cell's supply pins on ``VDD`` and
+``VSS``.
+
+The SPEF files are the sign-off's extraction. The kit's extraction rules have a single corner,
+so the three files of a level are the same. The tile's SPEF is read once for each of the eight
+tile instances, and every loaded net of both levels is annotated.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are those of constraints/LEVEL/, resolved for the routed macro. The following
+was changed or dropped.
+
+- The clock is propagated without condition, since the tree is built.
+- The flow's setting that leaves ``scan_en`` free (``SDC_FLOW``) is dropped with its input
+  delays on ``scan_en``. In ``func``, ``scan_en`` is held at 0.
+- The abstract's exception for the clock port's driving cell (``SDC_ABSTRACT``) is dropped, so
+  ``clk_core`` keeps its driving cell.
+- The port budgets count from the clock arrival at one register, the one nearest the mean of the
+  level's registers at SS. The sign-off finds it with a script of its own, and the hand-off SDC
+  names it instead (``u_rec_ingress/table_q[319]$_SDFFCE_PN0P_/CLK`` at the top and
+  ``u_regfile/entry[199]$_DFFE_PP_/CLK`` in the tile in runs tile-route-8 and top-route-9).
+
+Read on the hand-off netlist and SPEF at SS, each SDC gives the slack of the project's
+constraints (top ``func``: setup 42.9 ps, hold 24.8 ps, tile ``func``: 13.9 ps and 31.5 ps).
+
+Power of the block
+~~~~~~~~~~~~~~~~~~
+
+The three reports cover the top with its eight tiles at TT (0.70 V, 25 C) on the hand-off's
+netlists and TT parasitics. The activity is that of the top bench's ``idle``, ``partial`` and
+``sustained`` runs from ``make check-power``, 1,800 cycles from cycle 913. Each report splits
+the standard cells by level and by group. The figures below are in mW from runs tile-route-8
+and top-route-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top's own cells
+     - tiles
+     - clock, registers, combinational
+     - SRAMs (estimate)
+     - total (estimate)
+   * - ``idle``
+     - 2.079
+     - 0.417
+     - 2.120, 0.266, 0.110
+     - 8.0
+     - 10.496
+   * - ``partial``
+     - 2.374
+     - 5.066
+     - 4.225, 1.396, 1.820
+     - 8.0
+     - 15.441
+   * - ``sustained``
+     - 3.221
+     - 18.475
+     - 10.264, 4.548, 6.884
+     - 8.0
+     - 29.696
+
+The SRAMs are taken at 2.5 mW for each fakeram_256x64 and 1.5 mW for each fakeram7_256x32,
+the estimates of "Elderberry-SCH specification", section "Power grid and IR drop". The kit's
+fakeram views give 2.55 mW for each of the four in every run, since their power follows the
+clock alone. Each report lists both.
+
+Estimates
+~~~~~~~~~
+
+The kit's SRAM models are typical only, so these figures are estimates:
+
+- the SRAMs' power in the power reports and in the sign-off's drop analysis, and the power
+  density of the hub strip,
+- timing inside the macro through the SRAMs, which the SDC derates by 10%,
+- the bank read and drain rows of the specification's cycle budget.
+
+No path from or to a port of ``sch_top`` runs through an SRAM, which is checked when the views
+are written and stated in the header of each ``sch_top`` Liberty file. The Liberty arcs
+therefore rest on the kit's cell views alone.

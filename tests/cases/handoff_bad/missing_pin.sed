@@ -1,0 +1,1 @@
+/^  PIN rec_valid$/,/^  END rec_valid$/d
