@@ -151,6 +151,19 @@ signoff:
 	taskset -c $(ALL_CPUS) signoff run signoff/sch_top.toml -j $(ALL_CORES) --record
 	$(MAKE) -k check-own check-scan-shift-top check-flat-timing check-power handoff LEVEL_STAGE=6_final
 
+# The release bars on the build of make signoff: both levels side by side, each into a folder of
+# its own, so that the top's check of the tile's run still finds build/signoff/sch_tile.
+.PHONY: release
+release:
+	mkdir -p $(BUILD)/logs
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/sch_tile.toml -j $(SIGNOFF_CORES) --release \
+		--out $(BUILD)/signoff/release/sch_tile >$(BUILD)/logs/release_sch_tile.log 2>&1 & tile_release=$$!; \
+	if taskset -c 0-7 signoff run signoff/sch_top.toml -j 8 --release --out $(BUILD)/signoff/release/sch_top; \
+	then top=0; else top=1; fi; \
+	if wait $$tile_release; then tile=0; else tile=1; fi; \
+	cat $(BUILD)/logs/release_sch_tile.log; \
+	[ $$top -eq 0 ] && [ $$tile -eq 0 ] || { echo "release: a level failed its release bars"; exit 1; }
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/lint
 
