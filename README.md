@@ -96,4 +96,7 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make check-floorplan` | our own floorplan and scan check of the placed levels |
 | `make check-own`, `make check-own-bad` | our own checks on the build, and each of them failing on its bad input |
 | `make check-flat-timing`, `make check-power` | flat timing of both levels and the power ratios, on the outputs of the `signoff` runs |
-| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. About 5 h 45 min on this machine's fifteen cores (runs/make_signoff_9.rst); every own check runs even after one fails, and any failure fails the run |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` from the build of `make signoff`, each read back once (`readback.txt`); `make handoff-bad` shows the read-backs failing on a LEF without a pin and a truncated Liberty file |
+| `make release` | `signoff run --release` at both levels on the build of `make signoff` |
+| `make closure-paths` | each level's five worst setup paths at SS and three worst hold paths at FF, from its sign-off outputs, for the run records |
+| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. About 5 h 45 min on this machine's fifteen cores (runs/make_signoff_9.rst); every own check and `make handoff` run even after one fails, and any failure fails the run |
