@@ -238,6 +238,26 @@ SerDes notch hatched).
      - 0 (router after seven passes, the kit's deck)
      - 2,185.0 own cells
      - make_signoff_9.rst
+   * - tile-drt-base
+     - sch_tile
+     - detailed routing pass 0 again from tile-route-8's global route, three threads
+     - +3.7 at global route
+     - 0
+     - as tile-route-8
+     - 0 (global route)
+     - 9,025 after pass 0, as tile-route-8
+     - as tile-route-8
+     - tile_drt_study.rst
+   * - tile-drt-ndr
+     - sch_tile
+     - global route and detailed routing passes 0 and 1 from tile-route-8's clock tree, clock rules at single spacing on M2 to M4, four threads
+     - +9.1 at global route
+     - 0
+     - not timed after routing
+     - 0 (global route)
+     - 7,372 after pass 0, 1,424 after pass 1 (tile-route-8: 9,025 and 2,009)
+     - as tile-route-8
+     - tile_drt_study.rst
 
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
