@@ -63,6 +63,34 @@ term of the tile gate enables (top 18) and the test enable of tile 1's gate (top
 select in the collector (top 13) can only make a set's words leave a few cycles earlier, and
 the specification does not fix the cycle of each word.
 
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes of both levels into
+`build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS (the top's holds the tile's layout,
+the SRAMs are empty cells), abstract LEF (the top's L as two OVERLAP rectangles with the SerDes
+notch free), Liberty at SS, TT and FF written one corner per session, netlists with and without
+supply pins, SPEF at each corner of the sign-off, SDC for `func` and `shift`, and the block's
+idle, partial and sustained power by level and group. Each view is read back once, into
+`build/handoff/readback.txt`. doc/integration.rst describes the views and how to use them.
+`make signoff` runs it last.
+
+## Open
+
+- Release 1.0 is not yet made. It needs one `make signoff` from a clean checkout of a commit
+  that holds `make handoff`, followed by `make release` (`signoff run --release` at both
+  levels) on that build.
+- The tile's detailed routing takes about three hours of the run. Clock rules at single spacing
+  on M2 to M4 cut the markers by 18% after the router's first pass and 29% after its second,
+  but the change waits for a whole tile run with sign-off (runs/tile_drt_study.rst).
+- The top's Liberty views model the latest clock-to-output of `rec_ready` and `res_*` only.
+  Their earliest arrival is up to 315 ps before the view's figure, so hold at the receiving
+  registers must be taken from the port budgets (doc/integration.rst).
+- The top's GDS carries the die-area box and the notch's blockage box as marker shapes over
+  the notch. They must be dropped before the SerDes is merged.
+- Five mutants survive, and no bench port shows them (doc/design_review.rst, row 11).
+- The design is smaller than the first estimate, with `NUM_USERS` at its largest legal value.
+- Thin margins: the two-subband power ratio and the flat skew (figures in the table above).
+
 ## Layout of the repository
 
 | folder | content |
