@@ -238,6 +238,26 @@ SerDes notch hatched).
      - 0 (router after seven passes, the kit's deck)
      - 2,185.0 own cells
      - make_signoff_9.rst
+   * - tile-route-9
+     - sch_tile
+     - GDS and sign-off (SIGNOFF PASS, 27 checks, outline goal met at 5,085 um2), the tile stage of the closing make signoff from a clean checkout of 6130438, fifteen threads
+     - +13.9 at sign-off
+     - 0
+     - +8.8 at sign-off (FF)
+     - 0 (global route)
+     - 0 (router after nine passes, the kit's deck)
+     - 68.5%
+     - make_signoff_10.rst
+   * - top-route-10
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 29 checks, outline goal met at 69,301 um2), the top stage of the same run; all own checks pass
+     - +42.9 at sign-off; +42.9 flat over both levels
+     - 0
+     - +11.3 at sign-off; +8.8 flat (FF)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck)
+     - 2,185.0 own cells
+     - make_signoff_10.rst
    * - tile-drt-base
      - sch_tile
      - detailed routing pass 0 again from tile-route-8's global route, three threads
@@ -266,5 +286,6 @@ Pictures: sch_tile_place.png and sch_top_place.png (run trial-place), sch_tile_p
 tile-route-2), sch_tile_grt_5.png (run tile-route-5 after global routing), sch_top_cts_2.png (run
 top-route-2 after the clock tree, with the tile gates at the tiles' clock pins), sch_top_cts_3.png
 (run top-route-3 after the clock tree, trunk in green), sch_top_final_4.png (run top-route-4
-routed), sch_top_final_5.png (run top-route-5 routed), and sch_tile_final_7.png and sch_top_final_7.png
-(runs tile-route-7 and top-route-7 routed).
+routed), sch_top_final_5.png (run top-route-5 routed), sch_tile_final_7.png and sch_top_final_7.png
+(runs tile-route-7 and top-route-7 routed), and sch_tile_final_10.png and sch_top_final_10.png
+(runs tile-route-9 and top-route-10 routed, the closing run).
