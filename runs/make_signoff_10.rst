@@ -270,7 +270,12 @@ What failed or was not checked
 
 - The flow and its results are those of runs tile-route-8 and top-route-9. The run shows that
   they rebuild exactly from one commit, with the outline goals added.
-- ``make handoff`` and ``make release`` were not part of this commit, and neither ran on this
-  build. The power split above is from the hand-off run on the previous build.
+- ``make handoff`` and ``make release`` were not part of this commit. ``make handoff`` did not
+  run on this build, and the power split above is from the hand-off run on the previous build.
+- After make signoff, ``signoff run --release`` ran on this build at both levels, each into a
+  folder of its own beside other work (-j 4 and -j 6). Both passed the release bars::
+
+     SIGNOFF PASS sch_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     SIGNOFF PASS sch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 - The five mutant survivors of runs tile-route-8 and top-route-9 stay, as listed in
   doc/design_review.rst, row 11.

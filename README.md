@@ -81,7 +81,8 @@ idle, partial and sustained power by level and group. Each view is read back onc
 
 - Release 1.0 is not yet made. It needs one `make signoff` from a clean checkout of a commit
   that holds `make handoff`, followed by `make release` (`signoff run --release` at both
-  levels) on that build. `make release` has not yet run on any build.
+  levels) on that build. On the closing run's build, `signoff run --release` passed at both
+  levels (runs/make_signoff_10.rst).
 - The tile's detailed routing takes about three hours of the run. Clock rules at single spacing
   on M2 to M4 cut the markers by 18% after the router's first pass and 29% after its second,
   but the change waits for a whole tile run with sign-off (runs/tile_drt_study.rst).
