@@ -15,7 +15,7 @@ Outline
 
    * - item
      - first cut (um)
-     - routed, run top-route-9 (um)
+     - routed, run top-route-11 (um)
    * - macro, width x height
      - 351 x 204
      - 343.602 x 201.690
@@ -37,7 +37,7 @@ Pins
 
 Signal pins of ``sch_top`` are 24 nm wide, on M4 at the west edge and on M5 elsewhere. The record
 pins reach 1.08 um into the macro from the notch's horizontal edge. Positions are the pins'
-places along their edge in run top-route-9.
+places along their edge in run top-route-11, as the read-back of ``sch_top.lef`` gives them.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ places along their edge in run top-route-9.
      - M8, M9
      - 1.6 um straps at a 5.4 um pitch for each rail
 
-The tile is 86.795 x 58.586 um (run tile-route-8). Every signal pin of ``sch_tile`` is on its
+The tile is 86.795 x 58.586 um (run tile-route-10). Every signal pin of ``sch_tile`` is on its
 north edge on M5, with ``clk_core`` at x = 43.4 um, and its supply pins are its eleven M6 straps
 for each rail.
 
@@ -88,12 +88,19 @@ Clock
 
 The macro has one clock, ``clk_core``, at 900 MHz (1.111 ns) in ``func`` and 100 MHz in
 ``shift``. The insertion delay from the ``clk_core`` pin to any register is at most 595 ps at SS
-with the 5% late derate, to match the neighbouring blocks. We plan 530 ps before derating
+with the 5% late derate, to match the neighbouring blocks. The clock plan allows 530 ps before derating
 (557 ps derated). Skew over all registers in the macro is at most 100 ps. The Liberty views give
 the clock latency as clock tree path arcs on ``clk_core``. In ``sch_top_slow.lib`` the rising
 edge reaches the earliest clock sink after 224.4 ps and the latest after 503.8 ps, without
-derate. Flat timing of both levels at SS gives 553.1 ps of insertion delay with the late derate
-(runs tile-route-8 and top-route-9).
+derate. Flat timing of both levels at SS with the late derate (``make check-flat-timing`` in
+the release run, runs tile-route-10 and top-route-11) gives:
+
+- insertion delay from the ``clk_core`` pin to the latest register: 553.1 ps, against the
+  neighbouring blocks' 595 ps;
+- skew over all registers of both levels: 92.2 ps, against 100 ps (earliest register 460.9 ps,
+  a top register; latest 553.1 ps, also a top register);
+- arrival at the tiles' ``clk_core`` pins: 271.6 ps (``u_tile6``) to 289.4 ps (``u_tile1``),
+  and at the tiles' registers 464.1 to 534.4 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -148,7 +155,31 @@ The macro has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shift
 with ``scan_en`` at 1. Every clock gate is transparent while ``scan_en`` is 1. With
 ``test_mode`` at 1 the internal reset follows ``rst_n`` without the synchronizer, so the chains
 can be reset from the pin. In functional use ``scan_en`` and ``test_mode`` must be tied or
-driven to 0. The chain lengths come with the netlist.
+driven to 0.
+
+The chains of ``sch_top`` run through the top's own registers and the tiles' chains, 33,049
+flops in all (``make check-scan-shift-top`` on run top-route-11, which shifts a pattern through
+each chain of the routed netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - length (flops)
+     - output
+   * - ``sch_top``
+     - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 7
+     - 4,130 on chains 0, 1, 2, 4, 5 and 6, 4,134 on chain 3, 4,135 on chain 7
+     - chain 7 inverted, the others true
+   * - ``sch_tile``
+     - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 3
+     - 954 on chains 0 to 2, 955 on chain 3 (run tile-route-10, ``make check-scan-shift``)
+     - chain 3 inverted, the others true
+
+At 100 MHz the longest chain shifts in 41.35 us. The kit's scan flops have an inverting output
+only, so each flop inverts the data it shifts: a chain of odd length gives its input back
+inverted at ``scan_out``, and a test program must allow for it.
 
 Power
 -----
@@ -162,6 +193,38 @@ as feed points on the M9 straps under its 16 um pad. The static drop limit of 2%
 new drop run. The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch for each rail over the whole
 macro, sized for the hub strip, where the SRAMs make the power density highest (about
 1.5 W/mm2, estimate).
+
+Sign-off's drop analysis of the top feeds each rail at the bumps that lie on the macro: 22
+bumps for ``VDD`` and 15 for ``VSS`` (the ``VSS`` grid is offset by half a pitch in both
+directions; bumps whose pad would reach into the notch or off the die are left out). Each bump
+is nine feed points, three along the pad on each of the three M9 straps under it: 198 points for
+``VDD`` and 135 for ``VSS``. ``make top-sources`` writes them from the top's floorplan into
+signoff/sch_top.sources.toml. The tile's analysis feeds it at its M6 supply pins.
+
+.. list-table:: Static drop, worst rail of each level (release run)
+   :header-rows: 1
+
+   * - level
+     - drop
+     - share of the 2%
+     - run
+   * - ``sch_top``, bumps to the tiles' M6 pins and the top's cells
+     - 0.98%
+     - 1.6%
+     - top-route-11
+   * - ``sch_tile``, M6 pins to its cells
+     - 0.31%
+     - 0.4%
+     - tile-route-10
+   * - a tile's cell, both levels added
+     - 1.29%
+     - 2%
+     -
+
+Of the 2% for each rail, 0.71% remains after both levels. It is the margin that the chip keeps
+for a bump map or supply that differs from the one modelled, and it holds only for the bump map
+above: a different one needs a new drop run. The drop of the chip's own grid and package ahead
+of the bumps is outside the macro's 2%. The SRAM power in the analysis is an estimate (below).
 
 The SRAM power below is estimated, because the kit's memory models are typical only.
 
@@ -189,8 +252,9 @@ build/handoff/ from the routed databases and the sign-off outputs of one build, 
 ``make signoff`` runs it as its last step. It needs nothing but that build, the flow's platform
 files and the installed tools. Each view is written in a tool run of its own, at most three at a
 time, and read back once in the tool that consumes it. The results go to build/handoff/readback.txt,
-and a read-back that fails or finds a view missing fails the target. On the build of runs
-tile-route-8 and top-route-9 it took 13 minutes on three threads, beside another full run.
+and a read-back that fails or finds a view missing fails the target. In the release run
+(runs tile-route-10 and top-route-11) it took 351 s on three threads, beside the top's release
+bars.
 ``make handoff-bad`` shows the read-back failing on a LEF without the pin ``rec_valid`` and on a
 truncated Liberty file (tests/cases/handoff_bad/).
 
@@ -259,11 +323,11 @@ the shift paths are modelled too, and with no driving cell on ``clk_core``, whic
 The tile's views have no arcs at the unconnected inputs ``bc_data[57:53]`` and
 ``bc_data[63:61]`` or at the tied outputs ``sel_data[4:0]`` and ``sel_data[31:30]``.
 
-We compare ``sch_top_slow.lib`` with flat timing of both levels at SS from the hand-off's
+The read-back compares ``sch_top_slow.lib`` with flat timing of both levels at SS from the hand-off's
 netlists and parasitics. Both are timed from the ``clk_core`` edge with the clock propagated,
 every port at 0, no uncertainty, and the SDC's input drivers and output load. A negative setup
 means that data may arrive after the clock edge at the pin, because of the clock's insertion
-delay. Figures are in ps from runs tile-route-8 and top-route-9.
+delay. Figures are in ps from runs tile-route-10 and top-route-11 (build/handoff/readback.txt).
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +401,7 @@ was changed or dropped.
 - The port budgets count from the clock arrival at one register, the one nearest the mean of the
   level's registers at SS. The sign-off finds it with a script of its own, and the hand-off SDC
   names it instead (``u_rec_ingress/table_q[319]$_SDFFCE_PN0P_/CLK`` at the top and
-  ``u_regfile/entry[199]$_DFFE_PP_/CLK`` in the tile in runs tile-route-8 and top-route-9).
+  ``u_regfile/entry[199]$_DFFE_PP_/CLK`` in the tile in runs tile-route-10 and top-route-11).
 
 Read on the hand-off netlist and SPEF at SS, each SDC gives the slack of the project's
 constraints (top ``func``: setup 42.9 ps, hold 24.8 ps, tile ``func``: 13.9 ps and 31.5 ps).
@@ -348,8 +412,8 @@ Power of the block
 The three reports cover the top with its eight tiles at TT (0.70 V, 25 C) on the hand-off's
 netlists and TT parasitics. The activity is that of the top bench's ``idle``, ``partial`` and
 ``sustained`` runs from ``make check-power``, 1,800 cycles from cycle 913. Each report splits
-the standard cells by level and by group. The figures below are in mW from runs tile-route-8
-and top-route-9.
+the standard cells by level and by group. The figures below are in mW from runs tile-route-10
+and top-route-11.
 
 .. list-table::
    :header-rows: 1

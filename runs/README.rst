@@ -278,6 +278,26 @@ SerDes notch hatched).
      - 7,372 after pass 0, 1,424 after pass 1 (tile-route-8: 9,025 and 2,009)
      - as tile-route-8
      - tile_drt_study.rst
+   * - tile-route-10
+     - sch_tile
+     - GDS and sign-off (SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks), the tile stage of release 1.0: make signoff from a clean checkout of 0a43db0, fifteen threads
+     - +13.9 at sign-off
+     - 0
+     - +8.8 at sign-off (FF)
+     - 0 (global route)
+     - 0 (router after nine passes, the kit's deck)
+     - 68.5%
+     - release_1_0.rst
+   * - top-route-11
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 29 checks; release bars SIGNOFF PASS, 30 checks), the top stage of release 1.0; all own checks pass, hand-off views written and read back
+     - +42.9 at sign-off; +42.9 flat over both levels
+     - 0
+     - +11.3 at sign-off; +8.8 flat (FF)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck)
+     - 2,185.0 own cells
+     - release_1_0.rst
 
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
@@ -288,4 +308,5 @@ top-route-2 after the clock tree, with the tile gates at the tiles' clock pins),
 (run top-route-3 after the clock tree, trunk in green), sch_top_final_4.png (run top-route-4
 routed), sch_top_final_5.png (run top-route-5 routed), sch_tile_final_7.png and sch_top_final_7.png
 (runs tile-route-7 and top-route-7 routed), and sch_tile_final_10.png and sch_top_final_10.png
-(runs tile-route-9 and top-route-10 routed, the closing run).
+(runs tile-route-9 and top-route-10 routed, the closing run), and sch_tile_release_1_0.png and
+sch_top_release_1_0.png (runs tile-route-10 and top-route-11 routed, release 1.0).

@@ -6,49 +6,33 @@ each subband whose beams can be served together, and sends one result word per s
 beam-weight block. It is one ASAP7 macro at 900 MHz: eight hardened subband tiles (`sch_tile`) and
 a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul SerDes.
 
-![Top after routing](runs/sch_top_final_10.png)
+![Top after routing](runs/sch_top_release_1_0.png)
 
-The top after routing (run top-route-10): tiles outlined, SRAMs orange, clock gates red, the
-tiles' clock trunk green, standard cells and fill blue, the SerDes notch hatched. The routed tile
-is in runs/sch_tile_final_10.png.
-
-**Status: both levels are signed off, and every own check passes, in one `make signoff` from a
-clean checkout of commit 6130438** (runs/make_signoff_10.rst), with nothing changed in the
-checkout while it ran. It ran every stage of both levels to GDS, then `signoff run
-signoff/sch_tile.toml`: **SIGNOFF PASS**, 27 checks (run tile-route-9), and `signoff run
-signoff/sch_top.toml`: **SIGNOFF PASS**, 29 checks with `levels`, DRC, LVS, IR drop and the
-outline goals among them (run top-route-10), and then all our own checks: four-state, clock
-gating, SLVT share, scan shift through every chain, flat timing (skew 92.2 ps against 100 ps)
-and the power ratios. make exited 0 after 6 h 38 min on fifteen cores, with other work beside
-it. signoff/pending holds no row. The sign-off check lines are in runs/sch_tile_signoff.txt and
-runs/sch_top_signoff.txt, the figures in runs/signoff.csv. Every figure below comes from that run
-unless its row says otherwise. Later commits add the hand-off views, the release target, tests
-and records, and change no input of the flow.
-
-**RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
-report, a review row or a failing test.
+The top of release 1.0 after routing (run top-route-11): tiles outlined, SRAMs orange, clock
+gates red, the tiles' clock trunk green, standard cells and fill blue, the SerDes notch hatched.
+The routed tile is in runs/sch_tile_release_1_0.png.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +42.9 ps at sign-off; both levels flat: +42.9 ps | tile-route-9 and top-route-10 (`make signoff` at 6130438), `make check-flat-timing` |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +42.9 ps at sign-off; both levels flat: +42.9 ps | tile-route-10 and top-route-11 (release 1.0, `make signoff` at 0a43db0), `make check-flat-timing` |
 | hold at SS and FF | met | tile +8.8 ps, top +11.3 ps at sign-off; flat +8.8 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
-| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-9 and top-route-10 |
+| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-10 and top-route-11 |
 | SLVT share per level | 25% | tile 0.6%, top 0.7%, block 0.6% | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
 | scan shift through every chain | all chains | tile 4 chains, 3,817 flops; top 8 chains, 33,049 flops; all shift | `make check-scan-shift` and `make check-scan-shift-top` with `LEVEL_STAGE=6_final` on the routed levels |
-| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-9 |
-| outline (die area) | tile 5,100 um2, top 69,400 um2 | tile 5,085 um2 (86.795 x 58.586 um), top 69,301 um2 (343.6 x 201.7 um) | goals in sign-off of tile-route-9 and top-route-10 |
-| logic cells (the plan's estimate, no limit) | tile about 24,000, top about 12,000, about 204,000 placed | tile 16,909, top 9,910; 145,182 logic and 172,095 placed cells over both levels, with NUM_USERS at its largest legal value, 32 | sign-off of tile-route-9 and top-route-10, `make check-vt-share` |
+| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-10 |
+| outline (die area) | tile 5,100 um2, top 69,400 um2 | tile 5,085 um2 (86.795 x 58.586 um), top 69,301 um2 (343.6 x 201.7 um) | goals in sign-off of tile-route-10 and top-route-11 |
+| logic cells (the plan's estimate, no limit) | tile about 24,000, top about 12,000, about 204,000 placed | tile 16,909, top 9,910; 145,182 logic and 172,095 placed cells over both levels, with NUM_USERS at its largest legal value, 32 | sign-off of tile-route-10 and top-route-11, `make check-vt-share` |
 | channels between tiles | 12 um | at most 12 um | top-route-5 |
-| insertion delay from `clk_core`, SS with derate | 595 ps | 553.1 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-9 and top-route-10 |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 553.1 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-10 and top-route-11 |
 | skew over all registers of both levels | 100 ps | 92.2 ps, met (86.2 ps on top-route-8, 101.6 ps on top-route-7) | same |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31%, top 0.98% (worst rail of each) | sign-off of tile-route-9 and top-route-10 |
-| idle and two-subband power | 15%, 35% of full load | 11.49%, 34.30% | `make check-power` in make signoff, tile-route-9 and top-route-10 |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31%, top 0.98% (worst rail of each) | sign-off of tile-route-10 and top-route-11 |
+| idle and two-subband power | 15%, 35% of full load | 11.49%, 34.30% | `make check-power` in make signoff, tile-route-10 and top-route-11 |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
 timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
@@ -56,7 +40,7 @@ flow stages (runs/) come from placement parasitics and are estimates; those abov
 timing use each level's extracted parasitics.
 
 The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um;
-the top's core is 66.2% used after routing (top-route-5 sign-off).
+the top's core is 66.2% used after routing (top-route-11 sign-off).
 
 Mutation testing catches 30 of 30 tile mutants and 19 of 20 of its control mutants, and 27 of
 30 top mutants and 19 of 20 of its control mutants. No bench port of their level can show the
@@ -65,6 +49,26 @@ ports: the present bit of a tile's second read port stuck at 1 (tile 98, top 109
 term of the tile gate enables (top 18) and the test enable of tile 1's gate (top 23). The early
 select in the collector (top 13) can only make a set's words leave a few cycles earlier, and
 the specification does not fix the cycle of each word.
+
+## Release 1.0
+
+**Release 1.0 is commit 0a43db0. Both levels are signed off, and every own check passes, in one
+`make signoff` from a clean checkout of that commit** (runs/release_1_0.rst), with nothing
+changed in the checkout while it ran (2 h 52 min on fifteen cores). It ran every stage of both
+levels to GDS, then `signoff run signoff/sch_tile.toml`: **SIGNOFF PASS**, 27 checks (run
+tile-route-10), and `signoff run signoff/sch_top.toml`: **SIGNOFF PASS**, 29 checks with
+`levels`, DRC, LVS, IR drop and the outline goals among them (run top-route-11), then all the
+project's own checks (four-state, clock gating, SLVT share, scan shift through every chain, flat
+timing, the power ratios) and `make handoff`, which wrote the hand-off views and read each back
+(HANDOFF PASS). make exited 0. On that build, `signoff run --release` passed at both levels:
+**SIGNOFF PASS** sch_tile with 28 checks and sch_top with 30. signoff/pending holds no row. The
+sign-off check lines are in runs/sch_tile_signoff.txt and runs/sch_top_signoff.txt, those of the
+release bars in runs/sch_tile_release.txt and runs/sch_top_release.txt, the figures in
+runs/signoff.csv. Every figure in this README comes from that run unless its row says otherwise.
+The commits after 0a43db0 change only records and documents.
+
+**RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
+report, a review row or a failing test.
 
 ## Hand-off views
 
@@ -77,18 +81,24 @@ idle, partial and sustained power by level and group. Each view is read back onc
 `build/handoff/readback.txt`. doc/integration.rst describes the views and how to use them.
 `make signoff` runs it last.
 
+## Tools
+
+The project needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
+the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` counts as signed off.
+
 ## Open
 
-- Release 1.0 is not yet made. It needs one `make signoff` from a clean checkout of a commit
-  that holds `make handoff`, followed by `make release` (`signoff run --release` at both
-  levels) on that build. On the closing run's build, `signoff run --release` passed at both
-  levels (runs/make_signoff_10.rst).
-- The tile's detailed routing takes about three hours of the run. Clock rules at single spacing
-  on M2 to M4 cut the markers by 18% after the router's first pass and 29% after its second,
-  but the change waits for a whole tile run with sign-off (runs/tile_drt_study.rst).
+- The tile's detailed routing is the longest stage: 1 h 21 min of the release run's 2 h 52 min.
+  Clock rules at single spacing on M2 to M4 cut the markers by 18% after the router's first
+  pass and 29% after its second, but the change waits for a whole tile run with sign-off
+  (runs/tile_drt_study.rst).
 - The top's Liberty views model the latest clock-to-output of `rec_ready` and `res_*` only.
   Their earliest arrival is up to 315 ps before the view's figure, so hold at the receiving
   registers must be taken from the port budgets (doc/integration.rst).
+- The top's flow log shows `couldn't open ""` from flow/sch_top/geometry.tcl 21 times, when the
+  flow's variable dump calls `GEOMETRY` without its argument; the outline is not affected
+  (runs/release_1_0.rst).
 - The top's GDS carries the die-area box and the notch's blockage box as marker shapes over
   the notch. They must be dropped before the SerDes is merged.
 - Five mutants survive, and no bench port shows them (doc/design_review.rst, row 11).
@@ -108,12 +118,6 @@ idle, partial and sustained power by level and group. Each view is read back onc
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, run records, pictures |
 
-## Tools
-
-The project needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
-the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` counts as signed off.
-
 ## Commands
 
 | command | what it does |
@@ -131,4 +135,4 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make handoff` | the hand-off views of both levels into `build/handoff/` from the build of `make signoff`, each read back once (`readback.txt`); `make handoff-bad` shows the read-backs failing on a LEF without a pin and a truncated Liberty file |
 | `make release` | `signoff run --release` at both levels on the build of `make signoff` |
 | `make closure-paths` | each level's five worst setup paths at SS and three worst hold paths at FF, from its sign-off outputs, for the run records |
-| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. About 5 h 45 min on this machine's fifteen cores alone (runs/make_signoff_9.rst), 6 h 38 min with other work beside it (runs/make_signoff_10.rst); every own check and `make handoff` run even after one fails, and any failure fails the run |
+| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. 2 h 52 min on this machine's fifteen cores for release 1.0 (runs/release_1_0.rst); 5 h 45 min on the slower machine of runs/make_signoff_9.rst; every own check and `make handoff` run even after one fails, and any failure fails the run |
