@@ -44,7 +44,8 @@ top-route-4 to top-route-9, and tile-route-7 and tile-route-8 with the top runs 
        sets wait in the record banks and latency climbs to about 1,700 cycles with ``res_ready``
        high.
      - medium
-     - The latency limit holds for slot markers at least 900 cycles apart. ``sustained`` and
+     - The latency limit holds when every slot marker since the block last held no set came at
+       least 900 cycles after the one before, with ``res_ready`` at 1 throughout. ``sustained`` and
        ``partial`` are paced at one set per 900 cycles and measure latency, ``burst`` offers sets
        back to back and measures only the interval.
      - ``sch_top`` ``sustained``, ``burst`` and ``partial``, with the goals on

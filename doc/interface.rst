@@ -6,9 +6,12 @@ This note gives what is seen at the ports of the two levels, ``sch_top`` and ``s
 outcome wherever two requests meet on one address or resource. It is written to verify from. The
 algorithm and its reference model are in doc/specification.rst and model/.
 
-There is one clock, ``clk_core`` (1.111 ns in ``func``, 10 ns in ``shift``). Every port is
+There is one clock, ``clk_core`` (1.111 ns in ``func``, 10 ns in ``shift``). ``clk_core`` may stop
+between cycles. The block then holds its state and outputs, and an assertion of ``rst_n`` still
+acts at once. Every port is
 synchronous to its rising edge, apart from ``rst_n`` at the top, whose assertion is asynchronous.
 A transfer on a valid/ready pair happens in a cycle in which both are high at the rising edge.
+``rec_valid`` may fall and ``rec_data`` may change before a packet is taken. Only transfers count.
 
 ``NUM_USERS`` is the number of candidates per subband (parameter of both levels, 24 to 32). The
 figures below are given for ``NUM_USERS`` = 32 and scale as stated.
@@ -142,7 +145,8 @@ Two record banks hold sets. One is filling and the other may hold a closed set t
 is in its broadcast. A slot marker closes the filling bank. The other bank becomes the filling one
 as soon as it is free, and starts with the closed set's configuration and no records. While no bank
 is free ``rec_ready`` is low, so a third set waits at the port. A closed bank is free again once
-its last record has been read for broadcast.
+its last record, or for a set with no active subband its threshold and mask word, has been read
+for broadcast.
 
 ``rec_ready`` is low while the internal reset is active (from the cycle in which ``rst_n`` falls
 until the reset release described below) and while both banks are closed. Otherwise it is high, so
@@ -183,14 +187,16 @@ of their slot markers. A set's words start only once every tile's words of that 
 collected into a result bank. Two result banks hold sets, so with ``res_ready`` low the block keeps
 evaluating until a third set finds no free result bank, and then stops taking results from the
 tiles, which stops the broadcast of the next records of that subband, which fills the record banks
-and drops ``rec_ready``. No word is lost or repeated under back-pressure.
+and drops ``rec_ready``. How many sets are taken before ``rec_ready`` falls depends on their
+word counts and is free. No word is lost or repeated under back-pressure.
 
 Latency and throughput
 ----------------------
 
 Slot latency is counted from the cycle in which a slot marker is accepted to the cycle in which
-the last word of its set is accepted, with ``res_ready`` held at 1. For markers at least 900
-cycles apart it is at most 1,150 cycles (planned 1,062 at 32 users). Sets offered back to back are
+the last word of its set is accepted, with ``res_ready`` held at 1. When every marker since the block last held no set came at least
+900 cycles after the one before, with ``res_ready`` at 1 throughout, slot latency is at most
+1,150 cycles (planned 1,062 at 32 users). Sets offered back to back are
 accepted at a mean interval of at most 900 cycles (planned about 770).
 
 Reset
@@ -208,8 +214,9 @@ reset takes effect. During reset every tile clock runs.
 Reset returns the block to its state after power-up: both record banks empty and open for filling,
 configuration at its reset values, both result banks empty, every tile idle. A set that was being
 received, broadcast, evaluated, collected or drained is lost, and no word of it leaves afterwards.
-``res_valid`` and ``rec_ready`` fall in the cycle in which ``rst_n`` falls. ``rec_ready`` rises no
-earlier than the first cycle after the release, and a packet offered in that cycle is accepted.
+``res_valid`` and ``rec_ready`` fall in the cycle in which ``rst_n`` falls. ``rec_ready`` rises in
+the cycle after the fourth rising edge after ``rst_n`` rises (the second with ``test_mode`` at 1),
+and a packet offered in that cycle is accepted.
 The contents of the SRAMs are not cleared. A bank word that was never written in the current set
 is never read as data.
 

@@ -148,8 +148,8 @@ The broadcaster starts a set's configuration words only when every tile has fini
 set. A tile has finished when its ``sel_done`` pulse has been seen, when it was inactive in the
 previous set's mask, or when there has been no set since reset. Every tile clock gate is on while
 those words pass. No tile ever evaluates with a mixed table, and a tile that was idle receives
-the full configuration again. The records of subband k are sent only after tile k's words of the
-previous set have been collected, or when it had none.
+the full configuration again. The records of subband k are sent only after every word of tile k's
+previous selection has been collected.
 
 Broadcast bus
 ~~~~~~~~~~~~~
@@ -202,7 +202,8 @@ Drain
 
 ``res_drain`` reads a result bank only once its set is completely collected, because each SRAM has
 one port. It sets bit 31 on the set's last word and drives ``res_*`` through an output register.
-While ``res_ready`` stays high, words leave one per cycle with no bubble.
+While ``res_ready`` stays high, the words of one set leave one per cycle with no bubble. The
+gap between sets is free.
 
 Tile clock control
 ~~~~~~~~~~~~~~~~~~
@@ -416,9 +417,10 @@ about 4 cycles for the pulse to be latched at the top and the next set's first b
 
 A full set without repeated packets is 274 packets (17 configuration, 256 records and the marker),
 taken one per cycle, so the record stream is not the limit. Each result bank drains in at most 258
-cycles, well inside the interval. Because the interval stays below 900 cycles, a set whose marker
-comes at least 900 cycles after the previous one never waits for the broadcaster, and its latency is
-the single-set figure.
+cycles, well inside the interval. Because the interval stays below 900 cycles, sets whose markers
+come at least 900 cycles apart from an empty block never wait for the broadcaster, and each has the
+single-set latency. After sets that came closer, or after a result stall, a set waits for the one
+before it, and the wait shrinks by 900 cycles less T_interval(N) with each set.
 
 Clocking
 --------
