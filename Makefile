@@ -347,13 +347,18 @@ $(HANDOFF_WORK)/flat.done: $(HANDOFF_WORK)/model_sch_top_SS.done \
 		$(foreach level,sch_tile sch_top,$(HANDOFF_WORK)/layout_$(level).done $(HANDOFF_WORK)/copy_$(level).done)
 	$(call handoff_run,flat,,$(HANDOFF_STA) scripts/handoff_flat.tcl)
 
-# Each read-back must fail on its bad input: a LEF that lost a pin and a truncated Liberty file.
+# Each read-back must fail on its bad input: a LEF that lost a pin, a LEF with release 1.0's
+# outline, whose notch is under the SerDes's share, and a truncated Liberty file.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-bad:
 	mkdir -p $(HANDOFF_BAD)
 	sed -f tests/cases/handoff_bad/missing_pin.sed $(HANDOFF)/sch_top/sch_top.lef >$(HANDOFF_BAD)/sch_top.lef
 	$(call expect_failure,no pin rec_valid,\
 		$(HANDOFF_ENV) LEVEL=sch_top LEF=$(HANDOFF_BAD)/sch_top.lef $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl)
+	sed -f tests/cases/handoff_bad/release_1_0_outline.sed $(HANDOFF)/sch_top/sch_top.lef \
+		>$(HANDOFF_BAD)/sch_top_release_1_0.lef
+	$(call expect_failure,under the SerDes share of 40% x 35%,\
+		$(HANDOFF_ENV) LEVEL=sch_top LEF=$(HANDOFF_BAD)/sch_top_release_1_0.lef $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl)
 	sed -f tests/cases/handoff_bad/truncated_liberty.sed $(HANDOFF)/sch_tile/sch_tile_slow.lib \
 		>$(HANDOFF_BAD)/sch_tile_slow.lib
 	$(call expect_failure,sch_tile_slow.lib does not read,\

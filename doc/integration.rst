@@ -455,7 +455,8 @@ The kit's SRAM models are typical only, so these figures are estimates:
 
 - the SRAMs' power in the power reports and in the sign-off's drop analysis, and the power
   density of the hub strip,
-- timing inside the macro through the SRAMs, which the SDC derates by 10%,
+- timing inside the macro through the SRAMs: the SDC derates the SRAMs' clock-to-output arcs
+  by 10% (0.90 early, 1.10 late) and their 50 ps setup and hold checks by 10% (to 55 ps),
 - the bank read and drain rows of the specification's cycle budget.
 
 No path from or to a port of ``sch_top`` runs through an SRAM, which is checked when the views

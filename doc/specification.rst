@@ -428,7 +428,8 @@ Clocking
 There is one clock, ``clk_core``, at both levels. The ``func`` mode runs it at 1.111 ns with
 ``scan_en`` and ``test_mode`` at 0. The ``shift`` mode runs it at 10 ns (100 MHz) with
 ``scan_en`` at 1. The only asynchronous input is the assertion of ``rst_n``. Setup is timed at SS
-(0.63 V, 100 C), hold at SS and FF, with a 5% early and late derate.
+(0.63 V, 100 C), hold at SS and FF, with a 5% early and late derate. The SRAM views are typical
+only, so the SRAMs' delay arcs get 10% in place of the 5%, and their setup and hold checks 10%.
 
 .. list-table::
    :header-rows: 1

@@ -135,6 +135,21 @@ if {$level eq "sch_tile"} {
     }
   }
   result $blocked "hard placement blockage over the notch"
+  # The notch as laid out, the hard blockage at the die's upper-right corner, takes at least
+  # the SerDes's share (flow/sch_top/notch_share.tcl).
+  set laid {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set laid [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {[llength $laid]} {
+    lassign [notch_share [um [$die dx]] [um [$die dy]] [um [lindex $laid 0]] [um [lindex $laid 1]]] ok text
+    result $ok $text
+  } else {
+    result 0 "no hard blockage at the die's upper-right corner"
+  }
   set layers {}
   foreach obstruction [$block getObstructions] {
     if {[covers_notch [$obstruction getBBox]]} {

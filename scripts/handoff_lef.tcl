@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] handoff_kit.tcl]
+source [file join [file dirname [info script]] .. flow sch_top notch_share.tcl]
 set level $::env(LEVEL)
 set lef $::env(LEF)
 set work $handoff/work/lef_$level
@@ -130,10 +131,21 @@ if {$level eq "sch_top"} {
   row $view "OVERLAP outline" [format "%.1f um2 of the L's %.1f um2, %d rectangles in the notch" \
     [expr {$area / $units / $units}] [expr {$shape / $units / $units}] $outside] \
     [expr {abs($area - $shape) < 1.0 && !$outside ? "PASS" : "FAIL"}]
-  row $view notch [format "from (%.3f, %.3f), %.2f%% of the width and %.2f%% of the height" \
-    [um $x0] [um $y0] [expr {100.0 * ($x1 - $x0) / $width}] [expr {100.0 * ($y1 - $y0) / $height}]] \
-    [expr {$x1 == $width && $y1 == $height && ($x1 - $x0) <= 0.40 * $width && ($y1 - $y0) <= 0.35 * $height
-      && ($x1 - $x0) > 0.39 * $width && ($y1 - $y0) > 0.34 * $height ? "PASS" : "FAIL"}]
+  # The LEF's own notch is the corner that its OVERLAP rectangles leave free: the upper arm ends
+  # at its x and the lower arm at its y. It must be the layout's and take the SerDes's share.
+  set lef_x0 0
+  set lef_y0 0
+  foreach box [expr {[dict exists $obstructions OVERLAP] ? [dict get $obstructions OVERLAP] : {}}] {
+    if {[$box yMax] == $height} {
+      set lef_x0 [expr {max($lef_x0, [$box xMax])}]
+    }
+    if {[$box xMax] == $width} {
+      set lef_y0 [expr {max($lef_y0, [$box yMax])}]
+    }
+  }
+  lassign [notch_share [um $width] [um $height] [um $lef_x0] [um $lef_y0]] ok text
+  row $view notch "$text; the layout's from ([format "%.3f, %.3f" [um $x0] [um $y0]])" \
+    [expr {$ok && $lef_x0 == $x0 && $lef_y0 == $y0 && $x1 == $width && $y1 == $height ? "PASS" : "FAIL"}]
 }
 
 # Obstructions

@@ -11,9 +11,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAM views are characterised at the typical corner only, so their arcs get 10%.
+# The SRAM views are characterised at the typical corner only, so their delay arcs and their
+# setup and hold checks get 10%. OpenSTA scales a setup check by the late factor and a hold
+# check by the early one, so both check factors are 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
 # MODE
 # Shift mode selects the scan inputs of every flop and opens every clock gate. The tester

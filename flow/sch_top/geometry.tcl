@@ -10,8 +10,7 @@ if {$standalone} {
 set channel 12.0
 set hub 45.0
 set margin 1.08
-set notch_width_share 0.40
-set notch_height_share 0.35
+source [file join [file dirname [info script]] notch_share.tcl]
 set site_width 0.054
 set row_height 0.270
 
@@ -35,7 +34,8 @@ set span_y [expr {ceil($tile_height / $row_height - 0.001) * $row_height}]
 # COLUMNS AND ROWS
 # Columns from the west: A, B, the hub strip, C. Rows from the south: 1, 2, 3.
 # Each tile takes a slot of whole sites and rows. The core keeps a margin of four rows from
-# the die, and the outer tiles sit flush with the core's edge.
+# the die, and the outer tiles sit flush with the core's edges, apart from the rows that the
+# notch may add above row 3.
 set column_x(A) $margin
 set column_x(B) [expr {$column_x(A) + $span_x + $channel_x}]
 set hub_x0 [expr {$column_x(B) + $span_x + $channel_x}]
@@ -45,15 +45,31 @@ set die_width [expr {$column_x(C) + $span_x + $margin}]
 set row_y(1) $margin
 set row_y(2) [expr {$row_y(1) + $span_y + $channel_y}]
 set row_y(3) [expr {$row_y(2) + $span_y + $channel_y}]
-set die_height [expr {$row_y(3) + $span_y + $margin}]
 
 # NOTCH
-# The upper-right corner belongs to the SerDes. Its lower-left corner is rounded up, so the
-# notch never takes more than its share.
-set notch_x0 [expr {ceil($die_width * (1 - $notch_width_share) / $site_width) * $site_width}]
-set notch_y0 [expr {ceil($die_height * (1 - $notch_height_share) / $row_height) * $row_height}]
-if {$column_x(B) + $tile_width > $notch_x0 || $row_y(2) + $tile_height > $notch_y0} {
-  error "tiles of $tile_width x $tile_height um reach into the notch"
+# The upper-right corner belongs to the SerDes. The notch's lower-left corner is rounded down
+# onto the site and row grid, so the notch takes at least its share. The core's inner edges lie
+# a margin inside the notch, and tile 5 (column C, row 2) must stay below the inner horizontal
+# edge: where it would not, the die grows by one row at a time, which the core takes above row 3.
+proc notch_corner {length share pitch} {
+  return [expr {floor($length * (1 - $share) / $pitch + 1e-6) * $pitch}]
+}
+set extra_rows 0
+while 1 {
+  set die_height [expr {$row_y(3) + $span_y + $extra_rows * $row_height + $margin}]
+  set notch_y0 [notch_corner $die_height $::notch_height_share $row_height]
+  if {$row_y(2) + $tile_height <= $notch_y0 - $margin + 1e-6} break
+  if {[incr extra_rows] > 8} {
+    error "tile 5 reaches into the notch's rows"
+  }
+}
+set notch_x0 [notch_corner $die_width $::notch_width_share $site_width]
+if {$column_x(B) + $tile_width > $notch_x0 - $margin + 1e-6} {
+  error "tile 7 reaches past the notch's vertical inner edge"
+}
+lassign [notch_share $die_width $die_height $notch_x0 $notch_y0] ok text
+if {!$ok} {
+  error $text
 }
 
 # TILES

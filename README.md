@@ -65,7 +65,10 @@ timing, the power ratios) and `make handoff`, which wrote the hand-off views and
 sign-off check lines are in runs/sch_tile_signoff.txt and runs/sch_top_signoff.txt, those of the
 release bars in runs/sch_tile_release.txt and runs/sch_top_release.txt, the figures in
 runs/signoff.csv. Every figure in this README comes from that run unless its row says otherwise.
-The commits after 0a43db0 change only records and documents.
+Later commits change the top's outline (the SerDes notch was 0.011 um short of its 40% of
+the width and 0.122 um short of its 35% of the height, and now takes at least both, on a die one
+row taller) and derate the SRAMs' setup and hold checks by 10% in both modes. The top has not
+yet been laid out and signed off on them, so the figures here are release 1.0's, on its outline.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -122,7 +125,7 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: model tests, lint, benches, coverage and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check |
+| `.ci/run` | the test command: model tests, lint, benches, coverage and mutants of both levels, tile flow through placement with its checks, early sign-off of both levels, floorplan check, the top's outline on the signed-off tile's size and the notch rule failing on release 1.0's outline |
 | `make bench` | both benches through `signoff run --only lock,design,bench` |
 | `make flow` | the tile to GDS, its views one corner per session, then the top to GDS, on eight threads (`NUM_CORES`, pinned to `CPUS`) |
 | `make top-cts-experiment` | a clock tree experiment on the placed top, arrivals summed up by scripts/clock_arrivals.py |
@@ -132,7 +135,7 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make check-floorplan` | our own floorplan and scan check of the placed levels |
 | `make check-own`, `make check-own-bad` | our own checks on the build, and each of them failing on its bad input |
 | `make check-flat-timing`, `make check-power` | flat timing of both levels and the power ratios, on the outputs of the `signoff` runs |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` from the build of `make signoff`, each read back once (`readback.txt`); `make handoff-bad` shows the read-backs failing on a LEF without a pin and a truncated Liberty file |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` from the build of `make signoff`, each read back once (`readback.txt`); `make handoff-bad` shows the read-backs failing on a LEF without a pin, a LEF with release 1.0's outline (notch under the SerDes's share) and a truncated Liberty file |
 | `make release` | `signoff run --release` at both levels on the build of `make signoff` |
 | `make closure-paths` | each level's five worst setup paths at SS and three worst hold paths at FF, from its sign-off outputs, for the run records |
 | `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. 2 h 52 min on this machine's fifteen cores for release 1.0 (runs/release_1_0.rst); 5 h 45 min on the slower machine of runs/make_signoff_9.rst; every own check and `make handoff` run even after one fails, and any failure fails the run |
