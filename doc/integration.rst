@@ -21,7 +21,7 @@ Outline
      - 343.602 x 201.690
    * - notch for the SerDes, upper right
      - 140 x 71
-     - 137.430 x 70.470 (40.0% x 34.9%)
+     - 137.430 x 70.470 (39.997% x 34.940%, under the share)
    * - notch's horizontal inner edge, from the south edge
      - 133
      - 131.220
@@ -30,7 +30,11 @@ Outline
      - 206.172
 
 The routed outline is the one in the LEF abstract. The notch is the floorplan's placement
-blockage, and no cell, wire or strap of the macro lies in it.
+blockage, and no cell, wire or strap of the macro lies in it. Release 1.0's notch is 0.011 um
+narrower and 0.122 um lower than the SerDes's 40% x 35% share, so a SerDes of exactly that share
+overlaps the L along both inner edges. The corrected outline, a die of 343.602 x 201.960 um with
+a notch of 137.484 x 70.740 um from (206.118, 131.220), takes 40.013% x 35.027%; the top has been
+routed on it but not yet signed off (runs/top_route_12.rst).
 
 Pins
 ----

@@ -298,6 +298,26 @@ SerDes notch hatched).
      - 0 (router after seven passes, the kit's deck)
      - 2,185.0 own cells
      - release_1_0.rst
+   * - tile-route-11
+     - sch_tile
+     - GDS and sign-off (SIGNOFF PASS, 27 checks), the tile rebuilt from tile-route-10's unchanged inputs at 2bd6c3a, fifteen threads; router markers and recorded figures equal tile-route-10's
+     - +13.9 at sign-off
+     - 0
+     - +8.8 at sign-off (FF)
+     - 0 (global route)
+     - 0 (router after nine passes, the kit's deck)
+     - 68.5%
+     - top_route_12.rst
+   * - top-route-12
+     - sch_top
+     - routed (GDS merge), on the outline whose notch takes at least the SerDes's share (die 343.602 x 201.960 um) and with the SRAMs' setup and hold checks derated by 10%; not signed off
+     - +0.6 after repair at global route
+     - 0
+     - +20.0 after repair at global route (FF, the flow's 20 ps margin)
+     - 0 (global route)
+     - 0 (router after seven passes, the kit's deck; not signed off)
+     - not measured
+     - top_route_12.rst
 
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
@@ -309,4 +329,5 @@ top-route-2 after the clock tree, with the tile gates at the tiles' clock pins),
 routed), sch_top_final_5.png (run top-route-5 routed), sch_tile_final_7.png and sch_top_final_7.png
 (runs tile-route-7 and top-route-7 routed), and sch_tile_final_10.png and sch_top_final_10.png
 (runs tile-route-9 and top-route-10 routed, the closing run), and sch_tile_release_1_0.png and
-sch_top_release_1_0.png (runs tile-route-10 and top-route-11 routed, release 1.0).
+sch_top_release_1_0.png (runs tile-route-10 and top-route-11 routed, release 1.0), and
+sch_top_final_12.png (run top-route-12 routed, on the corrected outline, not signed off).

@@ -68,7 +68,10 @@ runs/signoff.csv. Every figure in this README comes from that run unless its row
 Later commits change the top's outline (the SerDes notch was 0.011 um short of its 40% of
 the width and 0.122 um short of its 35% of the height, and now takes at least both, on a die one
 row taller) and derate the SRAMs' setup and hold checks by 10% in both modes. The top has not
-yet been laid out and signed off on them, so the figures here are release 1.0's, on its outline.
+yet been signed off on them, so the figures here are release 1.0's, on its outline.
+The first run on them, top-route-12, passed the floorplan check with the notch at 40.013% x
+35.027% and routed with no router marker after seven passes; it has not been signed off
+(runs/top_route_12.rst).
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -92,6 +95,9 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 
 ## Open
 
+- The top on its corrected outline and SRAM check derate: routing, sign-off, flat timing, own
+  checks and the hand-off views on the routed run top-route-12. Its setup
+  margin at the SRAM inputs was +0.6 ps at global route.
 - The tile's detailed routing is the longest stage: 1 h 21 min of the release run's 2 h 52 min.
   Clock rules at single spacing on M2 to M4 cut the markers by 18% after the router's first
   pass and 29% after its second, but the change waits for a whole tile run with sign-off
