@@ -58,3 +58,12 @@ export HOLD_SLACK_MARGIN = 20
 # Sign-off of run top-route-3 found seven pins over the 320 ps slew limit at SS (up to 432 ps)
 # that the flow's repair, on its estimated parasitics, had left: repair to 70% of the limit.
 export SLEW_MARGIN = 30
+
+# CLOCK PIN SLEW ECO
+# Sign-off of run top-route-12 found six clock pins of one leaf over the 60 ps clock-pin slew
+# limit at TT (up to 65.6 ps), far from their BUFx24 on a leaf 32 um wide. Global-route
+# parasitics gave those pins 62.6 to 70.8 ps, 3 to 5% above the routed extraction. Ahead of
+# detailed routing, pins over 57 ps on global-route parasitics get a buffer of their own.
+export PRE_DETAIL_ROUTE_TCL = $(SCH_FLOW)/sch_top/eco_clock_slew.tcl
+export ECO_CLOCK_SLEW_PS = 57
+export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
