@@ -12,7 +12,7 @@ proc setting {name default} {
 set corner [setting CORNER SS]
 set build [setting BUILD $root/build]
 set run $build/signoff/sch_top
-set pin_name [setting PIN u_rec_bank0/ce_in]
+set pin_name [setting PIN u_rec_bank0/u_ram/ce_in]
 set memories {fakeram_256x64 fakeram7_256x32}
 if {$corner ni {SS FF}} {
   puts "Error: CORNER must be SS or FF"
@@ -71,9 +71,10 @@ proc figures {} {
     puts "Error: no timed path to [get_full_name $pin]"
     exit 1
   }
+  # Each find_timing_paths frees the paths of the one before: read them first.
+  set figures [list [expr {[$path data_required_time] * 1e12}] [expr {[$path slack] * 1e12}]]
   set worst [lindex [find_timing_paths -to $inputs -path_delay $side -sort_by_slack] 0]
-  return [list [expr {[$path required] * 1e12}] [expr {[$path slack] * 1e12}] \
-    [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
+  return [concat $figures [list [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]]
 }
 puts [format "%-2s %-5s %-30s %-14s %12s %9s   %s" corner check constraints pin "required ps" "slack ps" \
   "worst SRAM input, slack ps"]
