@@ -15,33 +15,32 @@ Outline
 
    * - item
      - first cut (um)
-     - routed, run top-route-11 (um)
+     - routed, run top-route-13 (um)
    * - macro, width x height
      - 351 x 204
-     - 343.602 x 201.690
+     - 343.602 x 201.960
    * - notch for the SerDes, upper right
      - 140 x 71
-     - 137.430 x 70.470 (39.997% x 34.940%, under the share)
+     - 137.484 x 70.740 (40.013% x 35.027%)
    * - notch's horizontal inner edge, from the south edge
      - 133
      - 131.220
    * - notch's vertical inner edge, from the west edge
      - 211
-     - 206.172
+     - 206.118
 
 The routed outline is the one in the LEF abstract. The notch is the floorplan's placement
-blockage, and no cell, wire or strap of the macro lies in it. Release 1.0's notch is 0.011 um
-narrower and 0.122 um lower than the SerDes's 40% x 35% share, so a SerDes of exactly that share
-overlaps the L along both inner edges. The corrected outline, a die of 343.602 x 201.960 um with
-a notch of 137.484 x 70.740 um from (206.118, 131.220), takes 40.013% x 35.027%; the top has been
-routed on it but not yet signed off (runs/top_route_12.rst).
+blockage, and no cell, wire or strap of the macro lies in it. Its lower-left corner lies on the
+site and row grid, rounded down, so the notch is at least the SerDes's 40% x 35% share
+(137.441 x 70.686 um) and a SerDes of exactly that share does not overlap the L. The floorplan
+check and the read-back of ``sch_top.lef`` both require at least that share.
 
 Pins
 ----
 
 Signal pins of ``sch_top`` are 24 nm wide, on M4 at the west edge and on M5 elsewhere. The record
 pins reach 1.08 um into the macro from the notch's horizontal edge. Positions are the pins'
-places along their edge in run top-route-11, as the read-back of ``sch_top.lef`` gives them.
+places along their edge in run top-route-13, as the read-back of ``sch_top.lef`` gives them.
 
 .. list-table::
    :header-rows: 1
@@ -53,11 +52,11 @@ places along their edge in run top-route-11, as the read-back of ``sch_top.lef``
    * - ``rec_data[63:0]``, ``rec_ready``, ``rec_valid``
      - the notch's horizontal inner edge (y = 131.220)
      - M5
-     - x 207.2 to 242.7
+     - x 207.1 to 242.7
    * - ``res_data[31:0]``, ``res_valid``, ``res_ready``
      - south
      - M5
-     - x 214.6 to 233.3
+     - x 215.2 to 233.3
    * - ``clk_core``
      - west
      - M4
@@ -65,7 +64,7 @@ places along their edge in run top-route-11, as the read-back of ``sch_top.lef``
    * - ``rst_n``, ``test_mode``
      - west
      - M4
-     - y 38.8, 38.9
+     - y 36.6, 36.5
    * - ``scan_in[7:0]``
      - west
      - M4
@@ -77,13 +76,13 @@ places along their edge in run top-route-11, as the read-back of ``sch_top.lef``
    * - ``scan_en``
      - west
      - M4
-     - y 158.6
+     - y 159.2
    * - ``VDD``, ``VSS``
      - the M8 and M9 straps over the L
      - M8, M9
      - 1.6 um straps at a 5.4 um pitch for each rail
 
-The tile is 86.795 x 58.586 um (run tile-route-10). Every signal pin of ``sch_tile`` is on its
+The tile is 86.795 x 58.586 um (run tile-route-11). Every signal pin of ``sch_tile`` is on its
 north edge on M5, with ``clk_core`` at x = 43.4 um, and its supply pins are its eleven M6 straps
 for each rail.
 
@@ -95,16 +94,16 @@ The macro has one clock, ``clk_core``, at 900 MHz (1.111 ns) in ``func`` and 100
 with the 5% late derate, to match the neighbouring blocks. The clock plan allows 530 ps before derating
 (557 ps derated). Skew over all registers in the macro is at most 100 ps. The Liberty views give
 the clock latency as clock tree path arcs on ``clk_core``. In ``sch_top_slow.lib`` the rising
-edge reaches the earliest clock sink after 224.4 ps and the latest after 503.8 ps, without
-derate. Flat timing of both levels at SS with the late derate (``make check-flat-timing`` in
-the release run, runs tile-route-10 and top-route-11) gives:
+edge reaches the earliest clock sink after 216.5 ps and the latest after 498.6 ps, without
+derate. Flat timing of both levels at SS with the late derate (``make check-flat-timing`` on
+runs tile-route-11 and top-route-13) gives:
 
-- insertion delay from the ``clk_core`` pin to the latest register: 553.1 ps, against the
+- insertion delay from the ``clk_core`` pin to the latest register: 547.2 ps, against the
   neighbouring blocks' 595 ps;
-- skew over all registers of both levels: 92.2 ps, against 100 ps (earliest register 460.9 ps,
-  a top register; latest 553.1 ps, also a top register);
-- arrival at the tiles' ``clk_core`` pins: 271.6 ps (``u_tile6``) to 289.4 ps (``u_tile1``),
-  and at the tiles' registers 464.1 to 534.4 ps.
+- skew over all registers of both levels: 92.4 ps, against 100 ps (earliest register 454.8 ps,
+  in ``u_tile7``; latest 547.2 ps, a top register);
+- arrival at the tiles' ``clk_core`` pins: 262.4 ps (``u_tile7``) to 281.5 ps (``u_tile2``),
+  and at the tiles' registers 454.8 to 526.9 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -162,7 +161,7 @@ can be reset from the pin. In functional use ``scan_en`` and ``test_mode`` must 
 driven to 0.
 
 The chains of ``sch_top`` run through the top's own registers and the tiles' chains, 33,049
-flops in all (``make check-scan-shift-top`` on run top-route-11, which shifts a pattern through
+flops in all (``make check-scan-shift-top`` on run top-route-13, which shifts a pattern through
 each chain of the routed netlist):
 
 .. list-table::
@@ -178,7 +177,7 @@ each chain of the routed netlist):
      - chain 7 inverted, the others true
    * - ``sch_tile``
      - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 3
-     - 954 on chains 0 to 2, 955 on chain 3 (run tile-route-10, ``make check-scan-shift``)
+     - 954 on chains 0 to 2, 955 on chain 3 (run tile-route-11, ``make check-scan-shift``)
      - chain 3 inverted, the others true
 
 At 100 MHz the longest chain shifts in 41.35 us. The kit's scan flops have an inverting output
@@ -205,7 +204,7 @@ is nine feed points, three along the pad on each of the three M9 straps under it
 ``VDD`` and 135 for ``VSS``. ``make top-sources`` writes them from the top's floorplan into
 signoff/sch_top.sources.toml. The tile's analysis feeds it at its M6 supply pins.
 
-.. list-table:: Static drop, worst rail of each level (release run)
+.. list-table:: Static drop, worst rail of each level (sign-off of runs tile-route-11 and top-route-13)
    :header-rows: 1
 
    * - level
@@ -215,11 +214,11 @@ signoff/sch_top.sources.toml. The tile's analysis feeds it at its M6 supply pins
    * - ``sch_top``, bumps to the tiles' M6 pins and the top's cells
      - 0.98%
      - 1.6%
-     - top-route-11
+     - top-route-13
    * - ``sch_tile``, M6 pins to its cells
      - 0.31%
      - 0.4%
-     - tile-route-10
+     - tile-route-11
    * - a tile's cell, both levels added
      - 1.29%
      - 2%
@@ -256,11 +255,11 @@ build/handoff/ from the routed databases and the sign-off outputs of one build, 
 ``make signoff`` runs it as its last step. It needs nothing but that build, the flow's platform
 files and the installed tools. Each view is written in a tool run of its own, at most three at a
 time, and read back once in the tool that consumes it. The results go to build/handoff/readback.txt,
-and a read-back that fails or finds a view missing fails the target. In the release run
-(runs tile-route-10 and top-route-11) it took 351 s on three threads, beside the top's release
-bars.
-``make handoff-bad`` shows the read-back failing on a LEF without the pin ``rec_valid`` and on a
-truncated Liberty file (tests/cases/handoff_bad/).
+and a read-back that fails or finds a view missing fails the target. On runs tile-route-11 and
+top-route-13 it took 713 s on three threads, beside the top's release bars.
+``make handoff-bad`` shows the read-back failing on a LEF without the pin ``rec_valid``, on a LEF
+whose notch is under the SerDes's share, and on a truncated Liberty file
+(tests/cases/handoff_bad/).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +330,7 @@ The read-back compares ``sch_top_slow.lib`` with flat timing of both levels at S
 netlists and parasitics. Both are timed from the ``clk_core`` edge with the clock propagated,
 every port at 0, no uncertainty, and the SDC's input drivers and output load. A negative setup
 means that data may arrive after the clock edge at the pin, because of the clock's insertion
-delay. Figures are in ps from runs tile-route-10 and top-route-11 (build/handoff/readback.txt).
+delay. Figures are in ps from runs tile-route-11 and top-route-13 (build/handoff/readback.txt).
 
 .. list-table::
    :header-rows: 1
@@ -343,38 +342,38 @@ delay. Figures are in ps from runs tile-route-10 and top-route-11 (build/handoff
      - flat with 5% derate
    * - ``rec_data``
      - setup, hold
-     - -163.3, 280.7
-     - -163.3, 280.7
-     - -129.5, 308.7
+     - -203.1, 302.2
+     - -203.1, 302.2
+     - -168.9, 329.9
    * - ``rec_valid``
      - setup, hold
-     - -143.4, 300.8
-     - -143.4, 300.8
-     - -121.3, 330.6
+     - -108.6, 285.7
+     - -108.6, 285.7
+     - -86.5, 316.3
    * - ``res_ready``
      - setup, hold
-     - -47.1, 293.2
-     - -47.1, 293.2
-     - -9.5, 321.8
+     - -54.8, 309.3
+     - -54.8, 309.3
+     - -19.0, 336.6
    * - ``rec_ready``
      - clock to output, latest and earliest
-     - 862.9, 859.0
-     - 854.4, 597.0
-     - 897.1, 567.2
+     - 812.7, 807.3
+     - 803.8, 670.1
+     - 844.0, 636.6
    * - ``res_valid``
      - clock to output, latest and earliest
-     - 868.4, 847.5
-     - 858.5, 630.5
-     - 901.5, 599.0
+     - 818.4, 802.3
+     - 808.5, 627.9
+     - 848.9, 596.5
    * - ``res_data``
      - clock to output, latest and earliest
-     - 876.4, 833.5
-     - 866.5, 518.8
-     - 909.9, 492.9
+     - 829.8, 790.8
+     - 819.9, 504.8
+     - 860.9, 479.5
 
-Setup and hold at the inputs agree to 0.1 ps. The latest clock to output of the view is 8 to
-10 ps later than flat, on the safe side. The view has a single arc for each output, taken from
-the latest path, so it gives the earliest clock to output up to 315 ps too late. Hold at a
+Setup and hold at the inputs agree to 0.1 ps. The latest clock to output of the view is 8.9 to
+9.9 ps later than flat, on the safe side. The view has a single arc for each output, taken from
+the latest path, so it gives the earliest clock to output up to 286 ps too late. Hold at a
 receiver of ``rec_ready`` or ``res_*`` must therefore not be taken from the view. The port
 budgets above hold instead: sign-off times the macro's outputs against a minimum outside delay
 of 0 from the mean clock arrival at its registers.
@@ -404,11 +403,11 @@ was changed or dropped.
   ``clk_core`` keeps its driving cell.
 - The port budgets count from the clock arrival at one register, the one nearest the mean of the
   level's registers at SS. The sign-off finds it with a script of its own, and the hand-off SDC
-  names it instead (``u_rec_ingress/table_q[319]$_SDFFCE_PN0P_/CLK`` at the top and
-  ``u_regfile/entry[199]$_DFFE_PP_/CLK`` in the tile in runs tile-route-10 and top-route-11).
+  names it instead (``u_rec_ingress/presence[88]$_SDFFCE_PP0P_/CLK`` at the top and
+  ``u_regfile/entry[199]$_DFFE_PP_/CLK`` in the tile in runs tile-route-11 and top-route-13).
 
 Read on the hand-off netlist and SPEF at SS, each SDC gives the slack of the project's
-constraints (top ``func``: setup 42.9 ps, hold 24.8 ps, tile ``func``: 13.9 ps and 31.5 ps).
+constraints (top ``func``: setup 39.3 ps, hold 39.6 ps, tile ``func``: 13.9 ps and 31.5 ps).
 
 Power of the block
 ~~~~~~~~~~~~~~~~~~
@@ -416,8 +415,8 @@ Power of the block
 The three reports cover the top with its eight tiles at TT (0.70 V, 25 C) on the hand-off's
 netlists and TT parasitics. The activity is that of the top bench's ``idle``, ``partial`` and
 ``sustained`` runs from ``make check-power``, 1,800 cycles from cycle 913. Each report splits
-the standard cells by level and by group. The figures below are in mW from runs tile-route-10
-and top-route-11.
+the standard cells by level and by group. The figures below are in mW from runs tile-route-11
+and top-route-13.
 
 .. list-table::
    :header-rows: 1
@@ -429,23 +428,23 @@ and top-route-11.
      - SRAMs (estimate)
      - total (estimate)
    * - ``idle``
-     - 2.079
+     - 1.965
      - 0.417
-     - 2.120, 0.266, 0.110
+     - 2.007, 0.265, 0.110
      - 8.0
-     - 10.496
+     - 10.382
    * - ``partial``
-     - 2.374
-     - 5.066
-     - 4.225, 1.396, 1.820
+     - 2.261
+     - 5.068
+     - 4.111, 1.395, 1.823
      - 8.0
-     - 15.441
+     - 15.329
    * - ``sustained``
-     - 3.221
-     - 18.475
-     - 10.264, 4.548, 6.884
+     - 3.112
+     - 18.477
+     - 10.145, 4.545, 6.899
      - 8.0
-     - 29.696
+     - 29.589
 
 The SRAMs are taken at 2.5 mW for each fakeram_256x64 and 1.5 mW for each fakeram7_256x32,
 the estimates of "Elderberry-SCH specification", section "Power grid and IR drop". The kit's

@@ -310,14 +310,24 @@ SerDes notch hatched).
      - top_route_12.rst
    * - top-route-12
      - sch_top
-     - routed (GDS merge), on the outline whose notch takes at least the SerDes's share (die 343.602 x 201.960 um) and with the SRAMs' setup and hold checks derated by 10%; not signed off
-     - +0.6 after repair at global route
+     - GDS and sign-off (SIGNOFF FAIL, 28 passed; clocks failed: six clock pins of one leaf up to 65.6 ps at TT, limit 60), on the outline whose notch takes at least the SerDes's share (die 343.602 x 201.960 um) and with the SRAMs' setup and hold checks derated by 10%
+     - +39.4 at sign-off (+0.6 after repair at global route)
      - 0
-     - +20.0 after repair at global route (FF, the flow's 20 ps margin)
+     - +10.0 at sign-off
      - 0 (global route)
-     - 0 (router after seven passes, the kit's deck; not signed off)
-     - not measured
+     - 0 (router after seven passes, the kit's deck)
+     - 2,181.3 own cells
      - top_route_12.rst
+   * - top-route-13
+     - sch_top
+     - GDS and sign-off (SIGNOFF PASS, 29 checks; release bars SIGNOFF PASS, 30 checks): top-route-12's global route, the clock-pin slew ECO ahead of detailed routing (two leaves split), commit cf90b5f; all own checks pass, hand-off views written and read back; the tile signed off again on its merged GDS (SIGNOFF PASS, 27 checks; release bars SIGNOFF PASS, 28 checks)
+     - +39.3 at sign-off; +39.3 flat over both levels
+     - 0
+     - +9.6 at sign-off; +6.6 flat (FF)
+     - 0 (global route)
+     - 0 (router after eight passes, the kit's deck)
+     - 2,181.9 own cells
+     - top_route_13.rst
 
 RTL freeze is declared at commit 1c89e2d, after the group enables and kept reset registers of
 the top. Every run from tile-route-5 and top-route-1 on uses that RTL.
@@ -330,4 +340,5 @@ routed), sch_top_final_5.png (run top-route-5 routed), sch_tile_final_7.png and 
 (runs tile-route-7 and top-route-7 routed), and sch_tile_final_10.png and sch_top_final_10.png
 (runs tile-route-9 and top-route-10 routed, the closing run), and sch_tile_release_1_0.png and
 sch_top_release_1_0.png (runs tile-route-10 and top-route-11 routed, release 1.0), and
-sch_top_final_12.png (run top-route-12 routed, on the corrected outline, not signed off).
+sch_top_final_12.png (run top-route-12 routed, on the corrected outline), and
+sch_top_final_13.png (run top-route-13 routed and signed off).

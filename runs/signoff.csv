@@ -14,16 +14,16 @@ sch_tile,timed_endpoints,15586
 sch_tile,wire_length_um,148381
 sch_top,bench_set_interval,752
 sch_top,bench_slot_latency,1050
-sch_top,cell_area_um2,2184.96
-sch_top,core_area_um2,68127.9
-sch_top,die_area_um2,69301.1
+sch_top,cell_area_um2,2181.87
+sch_top,core_area_um2,68220.1
+sch_top,die_area_um2,69393.9
 sch_top,excepted_endpoints,6
 sch_top,exceptions,7
-sch_top,hold_slack_ns,0.011299
+sch_top,hold_slack_ns,0.009584
 sch_top,max_delays_ns,1.111
 sch_top,period_ns,1.111
-sch_top,power_mw,48.4
-sch_top,setup_slack_ns,0.042913
+sch_top,power_mw,48.2893
+sch_top,setup_slack_ns,0.03926
 sch_top,synth_cells,10961
 sch_top,timed_endpoints,11808
-sch_top,wire_length_um,176436
+sch_top,wire_length_um,174675

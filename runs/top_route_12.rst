@@ -78,10 +78,63 @@ views; make exited 0 with the GDS written.
   report gives no slack (SKIP_REPORT_METRICS), so the routed timing is known only from the
   sign-off.
 
-Not run yet on top-route-12: ``signoff run signoff/sch_top.toml``, flat timing, the own checks,
-``make handoff`` and ``make handoff-bad``, and scripts/sram_check_required.tcl (the required
-time at ``u_rec_bank0/ce_in`` with and without the check derate). The session's time ended
-with the routed database, before the top's sign-off began.
+Sign-off of top-route-12
+------------------------
+
+``taskset -c 0-14 signoff run signoff/sch_top.toml -j 15 --record``, 19:52 to 20:16 (2026-12-25),
+on the build above::
+
+   SIGNOFF FAIL sch_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one failure::
+
+   FAIL  clocks       8 of 10 items passed, 144 s
+           fail slew/func/TT: 65.631 ps (at most 60), u_rec_ingress/table_q[97]$_SDFFCE_PN0P_/CLK; 6 of 2515 pins over
+           fail slew/shift/TT: 65.631 ps (at most 60), u_rec_ingress/table_q[97]$_SDFFCE_PN0P_/CLK; 6 of 2515 pins over
+
+The six pins (``table_q`` 97, 99, 105, 107, 109 and 111 of ``u_rec_ingress``) are the far sinks
+of one leaf, ``clknet_2_0_0_u_rec_ingress/_07041_``: a BUFx24 at (226.5, 66.7) um drives twelve
+flops spread from x = 206.4 to 238.7 um. Every other check passed, DRC, LVS, IR drop and the
+outline goals among them. Figures of that run (written to runs/signoff.csv by ``--record``, and
+replaced there by top-route-13's): setup +39.4 ps, hold +10.0 ps, die 69,394 um2, core
+68,220 um2, cell area 2,181.3 um2, 48.29 mW (SRAMs from typical views: estimate).
+
+The SRAM check derate, read by ``scripts/sram_check_required.tcl`` on that sign-off's netlist
+and parasitics (``CORNER=SS`` and ``CORNER=FF``), with the func constraints as written and with
+their two ``-cell_check`` factors set back to 1.00:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check
+     - constraints
+     - required at ``u_rec_bank0/u_ram/ce_in`` (ps)
+     - slack there (ps)
+     - worst SRAM input, slack (ps)
+   * - SS, setup
+     - func.sdc, check factor 1.10
+     - 1,477.95
+     - 60.04
+     - ``u_rec_bank0/u_ram/addr_in[6]``, 55.42
+   * - SS, setup
+     - check factors 1.00
+     - 1,482.95
+     - 65.04
+     - ``u_rec_bank0/u_ram/addr_in[6]``, 60.42
+   * - FF, hold
+     - func.sdc, check factor 1.10
+     - 376.60
+     - 32.08
+     - ``u_rec_bank1/u_ram/addr_in[5]``, 14.15
+   * - FF, hold
+     - check factors 1.00
+     - 371.60
+     - 37.08
+     - ``u_rec_bank1/u_ram/addr_in[5]``, 19.15
+
+The required times include the SRAM's clock latency. The derate moves each by the 5 ps that it
+adds to the 50 ps check. The mending of the clock pins is run top-route-13
+(runs/top_route_13.rst).
 
 The picture runs/sch_top_final_12.png shows top-route-12 routed (scripts/layout_boxes.tcl on
 6_final.odb, then scripts/layout_picture.py): the L with the notch hatched, the tiles

@@ -6,41 +6,41 @@ each subband whose beams can be served together, and sends one result word per s
 beam-weight block. It is one ASAP7 macro at 900 MHz: eight hardened subband tiles (`sch_tile`) and
 a top level (`sch_top`) with four SRAMs, laid out as an L around the fronthaul SerDes.
 
-![Top after routing](runs/sch_top_release_1_0.png)
+![Top after routing](runs/sch_top_final_13.png)
 
-The top of release 1.0 after routing (run top-route-11): tiles outlined, SRAMs orange, clock
-gates red, the tiles' clock trunk green, standard cells and fill blue, the SerDes notch hatched.
-The routed tile is in runs/sch_tile_release_1_0.png.
+The signed-off top after routing (run top-route-13): tiles outlined, SRAMs orange, clock gates
+red, the tiles' clock trunk green, standard cells and fill blue, the SerDes notch hatched. The
+routed tile (unchanged since release 1.0) is in runs/sch_tile_release_1_0.png.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +42.9 ps at sign-off; both levels flat: +42.9 ps | tile-route-10 and top-route-11 (release 1.0, `make signoff` at 0a43db0), `make check-flat-timing` |
-| hold at SS and FF | met | tile +8.8 ps, top +11.3 ps at sign-off; flat +8.8 ps (FF) | same |
+| clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | tile: setup +13.9 ps; top: +39.3 ps at sign-off; both levels flat: +39.3 ps | sign-off of tile-route-11 and top-route-13, `make check-flat-timing` on them |
+| hold at SS and FF | met | tile +8.8 ps, top +9.6 ps at sign-off; flat +6.6 ps (FF) | same |
 | tile latency, last record to selection ready | 560 cycles | 489 | tile bench |
 | slot latency, marker to last result word | 1,150 cycles | 1,050 | top bench `sustained` |
 | mean set interval, back to back | 900 cycles | 752 | top bench `burst` |
-| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-10 and top-route-11 |
-| SLVT share per level | 25% | tile 0.6%, top 0.7%, block 0.6% | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
+| flops behind clock gates | 90% per level | tile 96.4%, top's own flops 95.4%, block 96.4% | `make check-clock-gating LEVEL_STAGE=6_final` on tile-route-11 and top-route-13 |
+| SLVT share per level | 25% | tile 0.6%, top 0.8%, block 0.6% | `make check-vt-share LEVEL_STAGE=6_final`, same databases |
 | no control output unknown after reset | none | none in 1,226 cycles after an 8-cycle reset | `make check-four-state` |
 | scan shift through every chain | all chains | tile 4 chains, 3,817 flops; top 8 chains, 33,049 flops; all shift | `make check-scan-shift` and `make check-scan-shift-top` with `LEVEL_STAGE=6_final` on the routed levels |
-| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-10 |
-| outline (die area) | tile 5,100 um2, top 69,400 um2 | tile 5,085 um2 (86.795 x 58.586 um), top 69,301 um2 (343.6 x 201.7 um) | goals in sign-off of tile-route-10 and top-route-11 |
-| logic cells (the plan's estimate, no limit) | tile about 24,000, top about 12,000, about 204,000 placed | tile 16,909, top 9,910; 145,182 logic and 172,095 placed cells over both levels, with NUM_USERS at its largest legal value, 32 | sign-off of tile-route-10 and top-route-11, `make check-vt-share` |
+| tile starting utilization | 58% | 58% (65% once the scan twins are in, 68.5% routed) | tile-route-11 |
+| outline (die area) | tile 5,100 um2, top 69,400 um2 | tile 5,085 um2 (86.795 x 58.586 um), top 69,394 um2 (343.602 x 201.960 um, notch 40.013% x 35.027%) | goals in sign-off of tile-route-11 and top-route-13 |
+| logic cells (the plan's estimate, no limit) | tile about 24,000, top about 12,000, about 204,000 placed | tile 16,909, top 9,910; 145,182 logic and 172,071 placed cells over both levels, with NUM_USERS at its largest legal value, 32 | sign-off of tile-route-11 and top-route-13, `make check-vt-share` |
 | channels between tiles | 12 um | at most 12 um | top-route-5 |
-| insertion delay from `clk_core`, SS with derate | 595 ps | 553.1 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-10 and top-route-11 |
-| skew over all registers of both levels | 100 ps | 92.2 ps, met (86.2 ps on top-route-8, 101.6 ps on top-route-7) | same |
-| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31%, top 0.98% (worst rail of each) | sign-off of tile-route-10 and top-route-11 |
-| idle and two-subband power | 15%, 35% of full load | 11.49%, 34.30% | `make check-power` in make signoff, tile-route-10 and top-route-11 |
+| insertion delay from `clk_core`, SS with derate | 595 ps | 547.2 ps, met | flat timing (`scripts/flat_timing.sh`) on tile-route-11 and top-route-13 |
+| skew over all registers of both levels | 100 ps | 92.4 ps, met (86.2 ps on top-route-8, 101.6 ps on top-route-7) | same |
+| static IR drop per rail | 2% (tile 0.4%, top 1.6%) | tile 0.31%, top 0.98% (worst rail of each) | sign-off of tile-route-11 and top-route-13 |
+| idle and two-subband power | 15%, 35% of full load | 11.02%, 33.95% | `make check-power` on tile-route-11 and top-route-13 |
 
 Figures from the benches come from `signoff run --only lock,design,bench`. The SRAM power and
 timing rest on the kit's typical-only fakeram models and are estimates. Clock figures of the
 flow stages (runs/) come from placement parasitics and are estimates; those above from flat
 timing use each level's extracted parasitics.
 
-The bounding box of the die is 343.6 x 201.7 um (0.0693 mm2), with tiles of 86.795 x 58.586 um;
-the top's core is 66.2% used after routing (top-route-11 sign-off).
+The bounding box of the die is 343.602 x 201.960 um (0.0694 mm2), with tiles of 86.795 x 58.586
+um; the top's core is 66.1% used after routing (top-route-13 sign-off).
 
 Mutation testing catches 30 of 30 tile mutants and 19 of 20 of its control mutants, and 27 of
 30 top mutants and 19 of 20 of its control mutants. No bench port of their level can show the
@@ -50,28 +50,31 @@ term of the tile gate enables (top 18) and the test enable of tile 1's gate (top
 select in the collector (top 13) can only make a set's words leave a few cycles earlier, and
 the specification does not fix the cycle of each word.
 
-## Release 1.0
+## Sign-off
 
-**Release 1.0 is commit 0a43db0. Both levels are signed off, and every own check passes, in one
-`make signoff` from a clean checkout of that commit** (runs/release_1_0.rst), with nothing
-changed in the checkout while it ran (2 h 52 min on fifteen cores). It ran every stage of both
-levels to GDS, then `signoff run signoff/sch_tile.toml`: **SIGNOFF PASS**, 27 checks (run
-tile-route-10), and `signoff run signoff/sch_top.toml`: **SIGNOFF PASS**, 29 checks with
-`levels`, DRC, LVS, IR drop and the outline goals among them (run top-route-11), then all the
-project's own checks (four-state, clock gating, SLVT share, scan shift through every chain, flat
-timing, the power ratios) and `make handoff`, which wrote the hand-off views and read each back
-(HANDOFF PASS). make exited 0. On that build, `signoff run --release` passed at both levels:
-**SIGNOFF PASS** sch_tile with 28 checks and sch_top with 30. signoff/pending holds no row. The
-sign-off check lines are in runs/sch_tile_signoff.txt and runs/sch_top_signoff.txt, those of the
-release bars in runs/sch_tile_release.txt and runs/sch_top_release.txt, the figures in
-runs/signoff.csv. Every figure in this README comes from that run unless its row says otherwise.
-Later commits change the top's outline (the SerDes notch was 0.011 um short of its 40% of
-the width and 0.122 um short of its 35% of the height, and now takes at least both, on a die one
-row taller) and derate the SRAMs' setup and hold checks by 10% in both modes. The top has not
-yet been signed off on them, so the figures here are release 1.0's, on its outline.
-The first run on them, top-route-12, passed the floorplan check with the notch at 40.013% x
-35.027% and routed with no router marker after seven passes; it has not been signed off
-(runs/top_route_12.rst).
+**The layout of runs tile-route-11 and top-route-13 is signed off at both levels**:
+`signoff run signoff/sch_tile.toml` gives **SIGNOFF PASS**, 27 checks, and `signoff run
+signoff/sch_top.toml` gives **SIGNOFF PASS**, 29 checks with `levels`, DRC, LVS, IR drop and
+the outline goals among them. The release bars (`signoff run --release`) pass at both levels on
+the same build: **SIGNOFF PASS** sch_tile with 28 checks and sch_top with 30.
+Every own check and `make handoff` pass on the same build (runs/top_route_13.rst). Its flow is
+that of commit cf90b5f: the top's outline takes at least the SerDes's 40% x 35% share (notch
+137.484 x 70.740 um, 40.013% x 35.027%, on a die of 343.602 x 201.960 um), the SRAMs' setup
+and hold checks are derated by 10% in both modes, and flow/sch_top/eco_clock_slew.tcl gives
+the far sinks of two wide clock leaves a buffer of their own ahead of detailed routing. The
+build was made stage by stage in one working checkout (the tile at 2bd6c3a, whose tile inputs
+cf90b5f leaves unchanged; the top up to global routing at 2bd6c3a and from detailed routing on
+at cf90b5f), not by one `make signoff` from a clean checkout; runs/top_route_12.rst and
+runs/top_route_13.rst list every command. The check lines are in runs/sch_tile_signoff_11.txt,
+runs/sch_tile_release_11.txt, runs/sch_top_signoff_13.txt and runs/sch_top_release_13.txt, the figures in runs/signoff.csv.
+signoff/pending holds no row. Every figure in this README comes from these runs unless its row
+says otherwise. The ECO is a stage of the top's flow (`PRE_DETAIL_ROUTE_TCL`); no other ECO
+script or patch exists.
+
+**Release 1.0** is commit 0a43db0 (runs/release_1_0.rst): both levels signed off and the
+release bars passed in one `make signoff` from a clean checkout. Its SerDes notch is 39.997% x
+34.940% of the macro, under the SerDes's share, and its SRAM setup and hold checks carry no
+derate, so its views are not for integration.
 
 **RTL freeze** is declared at commit 1c89e2d. From there on an RTL change needs a reason from a
 report, a review row or a failing test.
@@ -95,15 +98,14 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 
 ## Open
 
-- The top on its corrected outline and SRAM check derate: routing, sign-off, flat timing, own
-  checks and the hand-off views on the routed run top-route-12. Its setup
-  margin at the SRAM inputs was +0.6 ps at global route.
+- Thin hold margins at the top: +9.6 ps at sign-off and +6.6 ps in flat timing (FF); +12.5 ps
+  at the worst SRAM input with the check derate (runs/top_route_13.rst).
 - The tile's detailed routing is the longest stage: 1 h 21 min of the release run's 2 h 52 min.
   Clock rules at single spacing on M2 to M4 cut the markers by 18% after the router's first
   pass and 29% after its second, but the change waits for a whole tile run with sign-off
   (runs/tile_drt_study.rst).
 - The top's Liberty views model the latest clock-to-output of `rec_ready` and `res_*` only.
-  Their earliest arrival is up to 315 ps before the view's figure, so hold at the receiving
+  Their earliest arrival is up to 286 ps before the view's figure, so hold at the receiving
   registers must be taken from the port budgets (doc/integration.rst).
 - The top's flow log shows `couldn't open ""` from flow/sch_top/geometry.tcl 21 times, when the
   flow's variable dump calls `GEOMETRY` without its argument; the outline is not affected
@@ -144,4 +146,4 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 | `make handoff` | the hand-off views of both levels into `build/handoff/` from the build of `make signoff`, each read back once (`readback.txt`); `make handoff-bad` shows the read-backs failing on a LEF without a pin, a LEF with release 1.0's outline (notch under the SerDes's share) and a truncated Liberty file |
 | `make release` | `signoff run --release` at both levels on the build of `make signoff` |
 | `make closure-paths` | each level's five worst setup paths at SS and three worst hold paths at FF, from its sign-off outputs, for the run records |
-| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. 2 h 52 min on this machine's fifteen cores for release 1.0 (runs/release_1_0.rst); 5 h 45 min on the slower machine of runs/make_signoff_9.rst; every own check and `make handoff` run even after one fails, and any failure fails the run |
+| `make signoff` | the whole run: the tile to GDS and its views on fifteen threads, the tile's sign-off (on `SIGNOFF_CPUS`) beside the top's flow on eight, the top's sign-off on all cores, then our own checks; both sign-off runs are recorded in runs/signoff.csv. 2 h 52 min on fifteen cores of the release 1.0 machine (runs/release_1_0.rst); 5 h 45 min on the slower machine of runs/make_signoff_9.rst; every own check and `make handoff` run even after one fails, and any failure fails the run |
