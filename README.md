@@ -66,8 +66,8 @@ build was made stage by stage in one working checkout (the tile at 2bd6c3a, whos
 cf90b5f leaves unchanged; the top up to global routing at 2bd6c3a and from detailed routing on
 at cf90b5f), not by one `make signoff` from a clean checkout; runs/top_route_12.rst and
 runs/top_route_13.rst list every command. The check lines are in runs/sch_tile_signoff_11.txt,
-runs/sch_tile_release_11.txt, runs/sch_top_signoff_13.txt and runs/sch_top_release_13.txt, the figures in runs/signoff.csv.
-signoff/pending holds no row. Every figure in this README comes from these runs unless its row
+runs/sch_tile_release_11.txt, runs/sch_top_signoff_13.txt and runs/sch_top_release_13.txt, the
+figures in runs/signoff.csv. signoff/pending holds no row. Every figure in this README comes from these runs unless its row
 says otherwise. The ECO is a stage of the top's flow (`PRE_DETAIL_ROUTE_TCL`); no other ECO
 script or patch exists.
 
@@ -98,6 +98,11 @@ the installed sign-off command `signoff`. Only SIGNOFF PASS from `signoff` count
 
 ## Open
 
+- The signed-off build was made stage by stage, not by one `make signoff` from a clean
+  checkout of the current commit; such a run has not been made on the corrected outline.
+- The flow judges its stages by file date: a `make top` on an existing build merged the tile's
+  GDS again and began the top again from synthesis (runs/top_route_13.rst). Rebuild from an
+  empty build folder, or run single stages by name (`make top-do-STAGE`).
 - Thin hold margins at the top: +9.6 ps at sign-off and +6.6 ps in flat timing (FF); +12.5 ps
   at the worst SRAM input with the check derate (runs/top_route_13.rst).
 - The tile's detailed routing is the longest stage: 1 h 21 min of the release run's 2 h 52 min.
